@@ -178,7 +178,8 @@ $(BUILD)/$(1)/abstract/$(1)_$(2).sha256: $(ABSTRACT) $(SDC_DIR)/$(1).func.sdc \
 		$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb FORCE
 	$$(write_stamp)
 
-$(BUILD)/$(1)/abstract/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/abstract/$(1).lef) &: \
+$(BUILD)/$(1)/abstract/$(1)_$(2).lib $(BUILD)/$(1)/abstract/$(1)_$(2).insertion \
+		$(if $(filter slow,$(2)),$(BUILD)/$(1)/abstract/$(1).lef) &: \
 		$(BUILD)/$(1)/abstract/$(1)_$(2).sha256
 	$$(call run_stage,$(1),abstract_$(2),LEVEL=$(1) OUT=$(BUILD)/$(1) \
 		IN=$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb CORNER=$(2) SDC=$(SDC_DIR)/$(1).func.sdc \
@@ -190,7 +191,8 @@ $(foreach part,$(PARTITIONS),$(foreach corner,$(CORNERS),\
 	$(eval $(call abstract_rules,$(part),$(corner)))))
 
 ABSTRACTS := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/abstract/$(part).lef \
-	$(foreach corner,$(CORNERS),$(BUILD)/$(part)/abstract/$(part)_$(corner).lib))
+	$(foreach corner,$(CORNERS),$(BUILD)/$(part)/abstract/$(part)_$(corner).lib \
+		$(BUILD)/$(part)/abstract/$(part)_$(corner).insertion))
 
 TOP_VIEWS_sfe_top := $(ABSTRACTS)
 TOP_GDS_sfe_top   := $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/6_final.gds)

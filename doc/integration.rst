@@ -21,8 +21,8 @@ behaviour are given in the Norfork-SFE interface specification.
 ======
 
 The pin sides of the base revision are given in the table below. Pins on the
-west and east edges use M4 and M6, and pins on the north and south edges use
-M5.
+west and east edges use M4 and M6 at the top and M4 in the partitions, and
+pins on the north and south edges use M5.
 
 =======================================  =======  ================================================
 Ports                                    Edge     Position

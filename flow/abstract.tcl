@@ -55,3 +55,40 @@ write_timing_model -library_name ${level}_$corner -cell_name $level \
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/abstract/$level.lef
 }
+
+# ----------------------------------------------------------------------
+# Measured insertion delay
+# ----------------------------------------------------------------------
+# The mean arrival of each clock at the partition's registers (early and
+# late rising edges averaged, memories left out), counted from the
+# clock's port, at this corner and with this run's parasitics. The
+# top's trees are balanced to these figures. One line a clock: port,
+# mean, earliest and latest register in ps, and the register count.
+# The view above is written without a port driver; here each clock port
+# is driven by the top's clock buffer, as the top's trees drive it, since
+# the partition's own clock net from its pin adds delay that follows the
+# driver's strength.
+set top_clock_buffer BUFx12f_ASAP7_75t_$primary_tag
+set insertion [open $out/abstract/${level}_$corner.insertion w]
+puts $insertion "# ${level} clock insertion at the $corner corner, ps (written by flow/abstract.tcl from $stage)"
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] != 1} {
+        error "abstract.tcl: clock [get_name $clock] has [llength $sources] sources"
+    }
+    set port [get_full_name [lindex $sources 0]]
+    set_driving_cell -lib_cell $top_clock_buffer -pin Y [get_ports $port]
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    if {[dict size $pins] == 0} {
+        error "abstract.tcl: clock $name reaches no register"
+    }
+    # One corner is loaded, so each pin has a single value.
+    set port_arrival [lindex [dict values [dict get [::clock_arrival::at_vertex \
+        [lindex [[lindex $sources 0] vertices] 0] rise 1] $name]] 0]
+    set times [lmap {pin corners} $pins { expr {([lindex [dict values $corners] 0] - $port_arrival) * 1e12} }]
+    puts $insertion [format "%s %.1f %.1f %.1f %d" $port \
+        [expr {([lindex [dict values $means] 0] - $port_arrival) * 1e12}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+close $insertion
+

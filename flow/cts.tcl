@@ -57,7 +57,9 @@ foreach inst [[block] getInsts] {
 # Macro sinks at the top are the partitions, whose Liberty gives the
 # insertion delay of their own trees.
 # Leaf clusters are kept to 16 sinks within 40 um, because larger ones
-# at the partition edges passed the 60 ps clock slew limit at TT.
+# at the partition edges passed the 60 ps clock slew limit at TT. The
+# slice takes 12: its input port registers along the west edge still
+# read 66.6 ps at TT on leaves of 16, with SLVT leaf buffers.
 # The top's trees are drawn by clock_trunk.tcl, the partitions' built
 # by the tree builder.
 set clock_buffer BUFx12f_ASAP7_75t_$primary_tag
@@ -68,7 +70,7 @@ if {$level eq "sfe_top"} {
         -buf_list $clock_buffer \
         -root_buf $clock_buffer \
         -sink_clustering_enable \
-        -sink_clustering_size 16 \
+        -sink_clustering_size [expr {$level eq "sfe_slice" ? 12 : 16}] \
         -sink_clustering_max_diameter 40 \
         -repair_clock_nets \
         -dont_use_dummy_load \

@@ -40,8 +40,12 @@ if {$level ne "sfe_top"} {
     if {[llength $memory_masters] == 0} {
         error "pdn.tcl: $level has no memories"
     }
+    # The core grid stops at the macro grid's halo. At 2 um, the same as
+    # the placement halo, the first rail beside a memory lay on that edge
+    # and got no strap (1.86% of VSS drop at one cell of the slice), so
+    # the grid's halo is half the placement halo.
     define_pdn_grid -name memories -voltage_domains CORE -macro \
-        -cells $memory_masters -halo {2.0 2.0 2.0 2.0}
+        -cells $memory_masters -halo {1.0 1.0 1.0 1.0}
     add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
     add_pdn_connect -grid memories -layers {M4 M5}
     add_pdn_connect -grid memories -layers {M5 M6}

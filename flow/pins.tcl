@@ -2,17 +2,21 @@
 # pins.tcl  Pin order and edge assignment of every level
 # ======================================================================
 
-# Horizontal layers serve the west and east edges, M5 the north and
-# south edges. Pins land on the layer's tracks, and each pin is drawn at
-# the layer's minimum width and long enough for its minimum area.
+# M4 serves the west and east edges, M5 the north and south edges. Pins
+# land on the layer's tracks, and each pin is drawn at the layer's
+# minimum width and long enough for its minimum area. A partition keeps
+# its side pins on M4 alone: mirrored about the x axis at the top, its M4
+# tracks stay on the top's, while its M6 tracks fall half a pitch off
+# them (291 router shorts at the mirrored slices' M6 pins). The top's
+# own side ports use M4 and M6 in turn.
 set pin_shape {
     M4 {0.024 0.100}
     M5 {0.024 0.100}
     M6 {0.032 0.100}
 }
 set edge_layers {
-    west  {M4 M6}
-    east  {M4 M6}
+    west  {M4}
+    east  {M4}
     north {M5}
     south {M5}
 }

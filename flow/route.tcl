@@ -52,7 +52,11 @@ flush $report
 # ----------------------------------------------------------------------
 # Repair at global route
 # ----------------------------------------------------------------------
-set setup_margin [env_or SETUP_MARGIN 5]
+# The setup margin of 15 ps covers the loss from global-route estimates
+# to extracted parasitics: the slice met timing with 5 ps here and
+# missed by 5.2 ps after extraction, on paths whose cells were all
+# SLVT already.
+set setup_margin [env_or SETUP_MARGIN 15]
 set hold_margin  [env_or HOLD_MARGIN 15]
 repair_design
 repair_setup_and_hold $setup_margin $hold_margin
