@@ -345,7 +345,9 @@ drawn by script instead, the same way for both clocks, as described below.
   channel clustered apart.
 - Each partition has a chain of its own from the root, through its clock
   gate for ``clk``, and each gate is placed beside the partition pin that it
-  drives. The partition's insertion delay is read from its timing view.
+  drives. The partition's insertion delay is measured on its routed
+  database, one corner a session, as the mean arrival at its registers with
+  the top's clock buffer driving its pin.
   Buffers after the root, and on each chain, are added until every
   partition's registers meet the mean of the top's within half a buffer
   delay.
@@ -467,13 +469,19 @@ North and south ends         6 to 10 um    error bus, ring and scan pins
 The channels also carry more than 1,100 bits of sample pipeline, next to the
 error bus, the coefficient writes and the ring, which run the full length.
 The north-south buses run on M7 over the partitions, with repeaters in the
-channels.
+channels. Each error bit has planned repeaters: one where its wire turns from
+the north edge into the east channel, then one at least every 60 um down the
+channel to the centre stage, placed by the floorplan and kept through timing
+repair, which otherwise removed most of them.
 
 8.6 Pins and routing layers
 ---------------------------
 
-Pins on the long edges (west and east) use M4 and M6, and pins on the short
-edges (north and south) use M5, at every level. In a slice the sample pins lie
+Pins on the long edges (west and east) use M4 in the partitions and M4 and M6
+at the top, and pins on the short edges (north and south) use M5, at every
+level. A slice mirrored about the x axis keeps its M4 tracks on the top's,
+but its M6 tracks fall half a pitch off them, which left 291 router shorts at
+its M6 pins. In a slice the sample pins lie
 on the west and east edges and the links to the update engine on the short
 edge that faces it. The top's pin sides and orders are given in the
 integration notes. The west and east pin orders follow the slices, so that

@@ -117,26 +117,27 @@ proc clock_pin_arrival {clock pin_name} {
     return [dict map {corner time} [dict get $found $clock] { expr {$time * 1e12} }]
 }
 
-# Insertion delay of a partition from its timing view, mean of the
-# early and late rising values, in ps.
+# Insertion delay of a partition, measured on its routed registers by
+# flow/abstract.tcl with the top's clock buffer driving its pin, in ps:
+# the mean arrival at its registers, which is what the skew budgets
+# count from.
 proc partition_insertion {part pin corner} {
-    set path $::build_dir/$part/abstract/${part}_$corner.lib
-    set text [read [open [require_file $path]]]
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        error "clock_trunk.tcl: no $pin pin in $path"
-    }
-    set end [string first {pin(} $text [expr {$start + 5}]]
-    set pin_text [string range $text $start $end]
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
-        if {![regexp $pattern $pin_text -> value]} {
-            error "clock_trunk.tcl: no $type of $pin in $path"
+    set path $::build_dir/$part/abstract/${part}_$corner.insertion
+    set file [open [require_file $path]]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
         }
-        lappend values $value
+        if {[llength $line] != 5} {
+            error "clock_trunk.tcl: unparsed line in $path: $line"
+        }
+        if {[lindex $line 0] eq $pin} {
+            return [lindex $line 1]
+        }
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    error "clock_trunk.tcl: no $pin in $path"
 }
 
 # Mean arrival of a clock at the top's registers, per corner, in ps.

@@ -25,7 +25,7 @@ set partition_pitch_y 8.64
 # tracks (12 nm into a 48 nm pitch) then need the origin 24 nm off a
 # multiple of the pitch, which an origin 1.08 um (four rows) below a
 # multiple of 8.64 um gives. M6's (16 nm into 64 nm) cannot be met as
-# well, and its pins were reached half a track off.
+# well, so the partitions keep their side pins on M4 (pins.tcl).
 set mirror_offset_y 1.08
 
 proc partition_master {name} {
@@ -311,8 +311,17 @@ proc spare_cells {room} {
         [$inst findITerm A] connect $tie_net
         lappend cells $inst
     }
-    # global_connect passes over cells that may not be touched, so their
-    # supply pins are joined here.
+    connect_supplies $cells
+    foreach inst $cells {
+        $inst setDoNotTouch 1
+    }
+    $tie_net setDoNotTouch 1
+    return $cells
+}
+
+# global_connect passes over cells that may not be touched, so their
+# supply pins are joined here.
+proc connect_supplies {cells} {
     foreach {net_name type} {VDD POWER VSS GROUND} {
         set net [[block] findNet $net_name]
         if {$net eq "NULL"} {
@@ -324,11 +333,6 @@ proc spare_cells {room} {
             [$inst findITerm $net_name] connect $net
         }
     }
-    foreach inst $cells {
-        $inst setDoNotTouch 1
-    }
-    $tie_net setDoNotTouch 1
-    return $cells
 }
 
 # The top's own chains run the length of the strip from their scan_in on
@@ -358,6 +362,76 @@ proc move_top_scan_outs {} {
     set width [edge_length north]
     spread_pins north $names 2.0 [expr {$width - 2.0}]
     return $names
+}
+
+# ----------------------------------------------------------------------
+# Error bus repeaters
+# ----------------------------------------------------------------------
+# The error bus runs about 360 um from its north pins to the centre
+# stage beside the update engine. Left to repair, it got three buffers
+# and its routed wires came out 440 ps slower than their estimate, 134
+# ps short of the 489 ps that the port budget leaves. Each bit gets a
+# first repeater where its wire turns into the east channel, then
+# repeaters at most repeater_step apart down the channel to the centre
+# stage. They are held like the port registers through global
+# placement and may not be removed: the timing repair after the tree
+# took out two thirds of them when it was free to.
+# A BUFx4f stage 60 um apart took 46 ps at SS in LVT; stages of 90 um in
+# SLVT halve the stage count for less delay over the run. The repeaters
+# are not open to the threshold ECO, so they are drawn in SLVT here.
+set repeater_step 90.0
+set repeater_cell BUFx4f_ASAP7_75t_SL
+
+proc plant_error_repeaters {channel_x0 channel_x1 corner_y end_y} {
+    global repeater_step repeater_cell
+    set master [[ord::get_db] findMaster $repeater_cell]
+    if {$master eq "NULL"} {
+        error "floorplan_sfe_top.tcl: no master $repeater_cell"
+    }
+    set corner_insts {}
+    set channel_insts {}
+    set channel_targets {}
+    foreach bterm [concat [bus err_valid] [bus err_sign]] {
+        set port [[block] findBTerm $bterm]
+        set net [$port getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] == 0} {
+            error "floorplan_sfe_top.tcl: $bterm has no load"
+        }
+        set count [expr {int(ceil(($corner_y - $end_y) / $repeater_step)) - 1}]
+        foreach iterm $loads {
+            $iterm disconnect
+        }
+        set bit [string map {[ _ ] ""} $bterm]
+        for {set i 0} {$i <= $count} {incr i} {
+            set inst [odb::dbInst_create [block] $master ${bit}_rep_$i]
+            [$inst findITerm A] connect $net
+            set net [odb::dbNet_create [block] ${bit}_rep_${i}_net]
+            [$inst findITerm Y] connect $net
+            if {$i == 0} {
+                lappend corner_insts $inst
+            } else {
+                lappend channel_insts $inst
+                lappend channel_targets [expr {$corner_y - $i * ($corner_y - $end_y) / ($count + 1)}]
+            }
+        }
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    }
+    connect_supplies [concat $corner_insts $channel_insts]
+    foreach inst [concat $corner_insts $channel_insts] {
+        $inst setDoNotTouch 1
+    }
+    set core [[block] getCoreArea]
+    hold_in_box $corner_insts [list $channel_x0 [expr {$corner_y - 4.0}] $channel_x1 [um [$core yMax]]]
+    hold_in_box $channel_insts [list $channel_x0 $end_y $channel_x1 $corner_y] $channel_targets
+    return [expr {[llength $corner_insts] + [llength $channel_insts]}]
 }
 
 proc place_level_channels {} {
@@ -405,6 +479,12 @@ proc place_level_channels {} {
     set centre_box [list [expr {[um [$box xMax]] + $macro_halo}] [um [$box yMin]] $east [um [$box yMax]]]
     set count [hold_in_box $centre $centre_box]
     puts $report [format "%-24s %8d %10.2f %10.2f %10.2f %10.2f" error_centre $count {*}$centre_box]
+
+    set channel_x0 [expr {[um [[[lindex $slice_insts 0] getBBox] xMax]] + $macro_halo}]
+    set corner_y [um [[[lindex $slice_insts 0] getBBox] yMax]]
+    set centre_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set count [plant_error_repeaters $channel_x0 $east $corner_y $centre_y]
+    puts $report [format "%-24s %8d %10.2f %10s %10.2f %10s" error_repeaters $count $channel_x0 "" $east ""]
 
     # Spare buffers of later revisions need room in the south half of
     # the east channel. Soft blockages keep placement out of it where
