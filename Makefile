@@ -36,7 +36,7 @@ SYNTH_TCL   := flow/synth.tcl flow/platform.tcl
 FLOORPLAN   := $(SESSION) flow/floorplan.tcl flow/pins.tcl $(SCAN_SWAP_TCL)
 PDN         := $(SESSION) flow/pdn.tcl
 PLACE       := $(SESSION) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
-ABSTRACT    := $(SESSION) flow/abstract.tcl
+ABSTRACT    := $(SESSION) flow/abstract.tcl flow/extract.tcl
 IMAGE       := flow/image.tcl
 CTS         := $(SESSION) flow/corners.tcl flow/cts.tcl
 CTS_sfe_top := flow/clock_trunk.tcl
@@ -45,8 +45,8 @@ CTS_sfe_top := flow/clock_trunk.tcl
 # bounds of its own to it.
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
 ROUTE       := $(SESSION) flow/corners.tcl flow/route.tcl
-ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/eco_apply.tcl
-FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py
+ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/eco_apply.tcl flow/extract.tcl
+FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py flow/extract.tcl
 
 # ----------------------------------------------------------------------
 # Content stamps

@@ -36,8 +36,14 @@ rename sdc_set_driving_cell set_driving_cell
 set_stage_rc
 
 if {$stage in {6_route 6_final}} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [require_file $rcx_rules]
+    # Extraction alone leaves the timer without the wires: the view and
+    # the insertion then read 88 ps for the update engine's clk at SS,
+    # against 122 ps with the parasitics read back, as sign-off reads.
+    source $flow_dir/extract.tcl
+    extract_layout
+    file mkdir $out/abstract
+    write_spef $out/abstract/${level}_$corner.spef
+    read_spef $out/abstract/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

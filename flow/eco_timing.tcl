@@ -12,8 +12,8 @@ set stage_start [clock seconds]
 # ----------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [require_file $rcx_rules]
+source $flow_dir/extract.tcl
+extract_layout
 file mkdir $out/eco
 write_spef $out/eco/6_route.spef
 foreach corner $repair_corners {

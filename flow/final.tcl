@@ -50,8 +50,8 @@ require_file $out/6_final.gds
 # ----------------------------------------------------------------------
 # The kit has one extraction rule set. Its parasitics are read into
 # each corner on its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [require_file $rcx_rules]
+source $flow_dir/extract.tcl
+extract_layout
 write_spef $out/6_final.spef
 foreach corner $repair_corners {
     read_spef -corner $corner $out/6_final.spef
