@@ -12,7 +12,7 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 levels=(sfe_slice sfe_update sfe_top)
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-5}
 
 # ----------------------------------------------------------------------
 # Layout of every level
@@ -24,9 +24,12 @@ step build_top make sfe_top-final
 # ----------------------------------------------------------------------
 # Sign-off of every level, whole
 # ----------------------------------------------------------------------
+# The three levels run side by side, each on its share of the cores,
+# and each whole run records its figures in runs/signoff.csv.
 for level in "${levels[@]}"; do
-  step "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs"
+  step_background "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" --record
 done
+step_wait
 
 # ----------------------------------------------------------------------
 # Own scripts

@@ -44,6 +44,41 @@ step_fails() {
   fi
 }
 
+# Starts a named step in the background; step_wait counts it.
+background_steps=()
+step_background() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+  background_steps+=("$name")
+}
+
+# Waits for the background steps and counts each as step does.
+step_wait() {
+  wait
+  local name status seconds
+  for name in "${background_steps[@]}"; do
+    if [[ -f $out/$name.status ]]; then
+      read -r status seconds < "$out/$name.status"
+    else
+      status=1 seconds=0
+    fi
+    rm -f "$out/$name.status"
+    if [[ $status == 0 ]]; then
+      passed=$((passed + 1))
+      printf 'PASS  %-24s %5d s\n' "$name" "$seconds"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      printf 'FAIL  %-24s %5d s\n' "$name" "$seconds"
+      tail -n 25 "$out/$name.log" | sed 's/^/      /'
+    fi
+  done
+  background_steps=()
+}
+
 # Prints the count and returns non-zero on any failure.
 finish_steps() {
   echo
