@@ -9,3 +9,8 @@ source $::root/constraints/sfe_top.func.sdc
 # Both are static in both modes, so their paths get a bound of 3 ns in
 # place of the clk crossing bound of one period, which only repair reads.
 set_max_delay 3000 -from [get_ports {scan_en test_mode}]
+
+# Routed nets came out slower than their estimates at global route, and
+# 9 nets of the top passed the kit's 320 ps slew limit after routing
+# while meeting it before. The flow repairs the top to 250 ps.
+set_max_transition 250 [current_design]

@@ -434,6 +434,54 @@ proc plant_error_repeaters {channel_x0 channel_x1 corner_y end_y} {
     return [expr {[llength $corner_insts] + [llength $channel_insts]}]
 }
 
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+# Synthesis gives the top one tie cell of each value. Its net reached
+# the reset synchronizers at both clocks and more, and had 1.0 ns of slew
+# after routing. Each constant pin gets a tie cell of its own here,
+# which global placement then puts beside it. Scan inputs are tied only
+# until the chains are stitched in placement, and keep the shared cell.
+proc split_tie_nets {} {
+    set split 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] ni [list $::tie_hi_cell $::tie_lo_cell] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set port [expr {[$master getName] eq $::tie_hi_cell ? $::tie_hi_port : $::tie_lo_port}]
+        set net [[$inst findITerm $port] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        set scan_loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI" && [[[$iterm getInst] getMaster] isSequential]} {
+                incr scan_loads
+                continue
+            }
+            lappend loads $iterm
+        }
+        if {$scan_loads == 0} {
+            set loads [lrange $loads 1 end]
+        }
+        foreach iterm $loads {
+            set name [$inst getName]_split_$split
+            set tie [odb::dbInst_create [block] $master $name]
+            set tie_net [odb::dbNet_create [block] ${name}_net]
+            [$tie findITerm $port] connect $tie_net
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr split
+        }
+    }
+    return $split
+}
+
 proc place_level_channels {} {
     global slice_insts update_inst macro_halo reserved_south
     set moved [move_top_scan_outs]
@@ -442,8 +490,10 @@ proc place_level_channels {} {
     set west [um [$core xMin]]
     set east [um [$core xMax]]
 
+    set ties [split_tie_nets]
     set report [open $::out/reports/channels.txt w]
     puts $report "Scan outputs of the top's own chains on the north edge: $moved"
+    puts $report "Tie cells added so that each constant pin has its own: $ties"
     puts $report [format "%-24s %8s %10s %10s %10s %10s" Group Cells x0 y0 x1 y1]
     build_row_map
 
