@@ -10,7 +10,8 @@ source $::root/constraints/sfe_top.func.sdc
 # place of the clk crossing bound of one period, which only repair reads.
 set_max_delay 3000 -from [get_ports {scan_en test_mode}]
 
-# Routed nets came out slower than their estimates at global route, and
-# 9 nets of the top passed the kit's 320 ps slew limit after routing
-# while meeting it before. The flow repairs the top to 250 ps.
-set_max_transition 250 [current_design]
+# Long nets in the crowded channels came out up to 1.6 times slower
+# after routing than their estimates at global route: repaired to 250 ps,
+# seven pins still read 319 to 403 ps against the kit's 320 ps. The flow
+# repairs the top to 160 ps.
+set_max_transition 160 [current_design]
