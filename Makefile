@@ -41,14 +41,6 @@ IMAGE       := flow/image.tcl
 CTS         := $(SESSION) flow/corners.tcl flow/cts.tcl
 CTS_sfe_top := flow/clock_trunk.tcl
 
-# Hold margin of the repair at global route, where a level needs more
-# than the 15 ps of route.tcl. The top's input port registers lost 25 ps
-# of hold from the global-route estimate to extraction (232 endpoints,
-# -16.6 ps at FF): their clock leaves spread from 15 to 37 ps at FF once
-# routed. A change here does not rerun the stage by itself: remove the
-# level's 6_route.sha256.
-ROUTE_HOLD_MARGIN_sfe_top := 50
-
 # The flow reads the functional SDC, and at the top a file that adds
 # bounds of its own to it.
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
@@ -136,8 +128,7 @@ $(BUILD)/$(1)/6_route.sha256: $(ROUTE) $(call flow_sdc,$(1)) $(BUILD)/$(1)/5_cts
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
 	$$(call run_stage,$(1),6_route,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/5_cts.odb \
-		SDC=$(firstword $(call flow_sdc,$(1))) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$(1)) \
-		$(OPENROAD) flow/route.tcl)
+		SDC=$(firstword $(call flow_sdc,$(1))) $(OPENROAD) flow/route.tcl)
 
 $(BUILD)/$(1)/6_eco.sha256: $(ECO) $(call flow_sdc,$(1)) $(BUILD)/$(1)/6_route.odb FORCE
 	$$(write_stamp)
