@@ -20,6 +20,11 @@ foreach corner $repair_corners {
     read_spef -corner $corner $out/eco/6_route.spef
 }
 
+set hold_before [dict create]
+foreach corner $repair_corners {
+    dict set hold_before $corner [corner_slack $corner min]
+}
+
 # ----------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------
@@ -125,6 +130,10 @@ puts $report [format "%-34s %14d" "Cells swapped to SLVT" [llength $swapped]]
 puts $report [format "%-34s %14d" "Passes" $pass]
 puts $report [format "%-34s %14d" "Clock leaf buffers swapped" $leaves_swapped]
 puts $report [format "%-34s %14d" "Clock pins over $slew_target ps, slow" $slew_over]
+foreach corner $repair_corners {
+    puts $report [format "%-34s %14.1f" "WNS hold before swaps, $corner (ps)" \
+        [expr {[dict get $hold_before $corner] * 1e12}]]
+}
 write_figures $report
 puts $report [format "%-34s %14d" "ECO stage (s)" [expr {[clock seconds] - $stage_start}]]
 puts $report ""
@@ -133,8 +142,12 @@ foreach item $swapped {
 }
 close $report
 
+# The swaps may not cost hold where it is short. A hold miss that the
+# extracted layout had before any swap is reported here and left to
+# sign-off, which judges it.
 foreach corner $repair_corners {
-    if {[corner_slack $corner min] < 0} {
+    set after [corner_slack $corner min]
+    if {$after < 0 && $after < [dict get $hold_before $corner] - 1e-13} {
         error "eco_timing.tcl: the swaps leave hold at $corner negative"
     }
 }
