@@ -132,7 +132,7 @@ puts $report [format "%-34s %14d" "Clock leaf buffers swapped" $leaves_swapped]
 puts $report [format "%-34s %14d" "Clock pins over $slew_target ps, slow" $slew_over]
 foreach corner $repair_corners {
     puts $report [format "%-34s %14.1f" "WNS hold before swaps, $corner (ps)" \
-        [expr {[dict get $hold_before $corner] * 1e12}]]
+        [dict get $hold_before $corner]]
 }
 write_figures $report
 puts $report [format "%-34s %14d" "ECO stage (s)" [expr {[clock seconds] - $stage_start}]]
@@ -147,7 +147,7 @@ close $report
 # sign-off, which judges it.
 foreach corner $repair_corners {
     set after [corner_slack $corner min]
-    if {$after < 0 && $after < [dict get $hold_before $corner] - 1e-13} {
+    if {$after < 0 && $after < [dict get $hold_before $corner] - 0.1} {
         error "eco_timing.tcl: the swaps leave hold at $corner negative"
     }
 }
