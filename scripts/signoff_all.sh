@@ -12,7 +12,8 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 levels=(sfe_slice sfe_update sfe_top)
-jobs=${SIGNOFF_JOBS:-5}
+jobs=${SIGNOFF_JOBS:-7}
+top_jobs=${SIGNOFF_TOP_JOBS:-14}
 
 # ----------------------------------------------------------------------
 # Layout of every level
@@ -24,12 +25,14 @@ step build_top make sfe_top-final
 # ----------------------------------------------------------------------
 # Sign-off of every level, whole
 # ----------------------------------------------------------------------
-# The three levels run side by side, each on its share of the cores,
-# and each whole run records its figures in runs/signoff.csv.
-for level in "${levels[@]}"; do
+# The partitions run side by side, each on its share of the cores, and
+# the top after them: its check 'levels' reads their verdicts on the
+# same GDS. Each whole run records its figures in runs/signoff.csv.
+for level in sfe_slice sfe_update; do
   step_background "signoff_$level" signoff run "signoff/$level.toml" -j "$jobs" --record
 done
 step_wait
+step signoff_sfe_top signoff run signoff/sfe_top.toml -j "$top_jobs" --record
 
 # ----------------------------------------------------------------------
 # Own scripts
