@@ -12,8 +12,11 @@ S1 to P2 used commits up to d02142c, runs S3 to R1 the RTL of commit
 eb4a410 and the flow of commit 7b751bd, and runs P4 and P5 the top's
 constraints of commit 397e99c, P5 with the pin plan of commit 2f36cdb.
 Runs R3 to C3 used the RTL of commit f72bb03 (the update engine's R3 that
-of 91060b7) and the flow of the commits named in their records. The
-record of each run is named in the last column.
+of 91060b7) and the flow of the commits named in their records. Runs
+E2 to T2 used the RTL of commit f72bb03 and the flow of the commits named
+in physical_round4.rst; E2 and E3 ran the top's stages by hand on
+placement- and tree-stage views of the slice, and are no sign-off
+figures. The record of each run is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +302,53 @@ record of each run is named in the last column.
      - pass
      - 24 checks pass, 3 open
      - physical_round3.rst
+   * - E2
+     - sfe_top
+     - routed, early views
+     - -496
+     - --
+     - -4.9
+     - none
+     - 0
+     - 1.0 ns of slew on the tie-high net
+     - physical_round4.rst
+   * - E3
+     - sfe_top
+     - routed, early views
+     - +12.2
+     - 0
+     - +3.5
+     - none
+     - 0
+     - 7 pins 319 to 403 ps of slew
+     - physical_round4.rst
+   * - S6
+     - sfe_slice
+     - whole sign-off
+     - met
+     - 0
+     - -0.16
+     - none
+     - pass
+     - 81,371 cells, 48.2%; slew, clock slew and hold open
+     - physical_round4.rst
+   * - U7
+     - sfe_update
+     - whole sign-off
+     - +28.0
+     - 0
+     - +10.9
+     - none
+     - pass
+     - 9,089 cells, 52.4%; 26 checks pass, IR open
+     - physical_round4.rst
+   * - T2
+     - sfe_top
+     - whole sign-off
+     - -3.9
+     - -3.9
+     - -16.6
+     - none
+     - pass
+     - 22,517 cells, 84.4%; 0 router violations; clocks pass, IR 4.15%
+     - physical_round4.rst

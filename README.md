@@ -14,34 +14,40 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run RT">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T2">
 
-*The top level routed with its five partitions, north at the top (run RT).*
+*The top level routed with its five partitions, north at the top (run T2).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Each names its run (recorded in `runs/`) and the commit whose
-scripts and RTL made it. None of the levels is signed off.
+figures. Every level was rebuilt by make from RTL to GDS in this round
+(runs S6, U7 and T2, `runs/physical_round4.rst`), on the RTL of commit
+f72bb03 and the flow of commit d0c1cbc, and signed off whole: the
+partitions by `make signoff`, the top by a second whole run after the
+partitions' runs had ended (the first ran beside them). None of the
+levels is signed off.
 
-| Target | Limit | sfe_slice | sfe_update | sfe_top | Runs, commit |
+| Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | -5.2 ps (4 endpoints) | +42.0 ps | -134 ps (12 endpoints, error bus) | sign-off of the slice and update engine on a6bc96e and 17cbd1a; top run RT on c75064e, partial sign-off |
-| Hold at SS and FF, routed and extracted | >= 0 | +2.5 ps | +8.7 ps | -14.5 ps (FF, 20 endpoints) | as above |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | met | +28.0 ps | -3.9 ps (1 endpoint, err_sign[23] to the centre stage) | sign-off S6, U7, T2 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | -0.16 ps at FF (1 endpoint, coef_addr[0] input) | +10.9 ps | -16.6 ps at FF (85 endpoints), -1.4 ps at TT (2) | sign-off S6, U7, T2 |
 | Throughput | 32 samples a cycle | | | 32 | bench on the RTL of f72bb03 |
 | Latency, port to port | at most 13 cycles | | | 10 | bench on the RTL of f72bb03 |
 | Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | R3, f72bb03 |
-| Utilization before the tree / routed | 46% / 48% | 46.7% / 48.1% | 48.4% / 51.7% | 84.2% (partitions as macros) | R3, R4, C3 |
-| SLVT share, routed | at most 35% | 15.4% | 4.6% | not measured | check_vt_share.tcl on the final databases |
+| Standard cells, routed | | 81,371 | 9,089 | 22,517 | S6, U7, T2 |
+| Utilization, routed | 48% | 48.2% | 52.4% | 84.4% (partitions as macros) | S6, U7, T2 |
+| SLVT share, routed | at most 35% | 17.2% | 4.7% | 4.7% | check_vt_share.tcl in make signoff |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
-| Top port registers around their mean | 30 ps | 12.9 ps | 2.6 ps | 16.1 ps (SS), 11.4 ps (FF) | tree stage, C3 |
-| Flat timing across the hierarchy, func | >= 0 at SS and FF | | | func: setup -247.3 / -51.9 ps, hold -48.0 / -53.7 ps; shift: setup +326.4 / +560.4 ps, hold -140.3 / -107.0 ps (SS / FF) | flat_timing.tcl on the RT and S5/U6 parasitics |
-| Clock skew, flat | 100 ps, edge registers 30 ps | | | 180.2 ps flat, edge registers up to 166 ps off, top port registers 23.3 ps (SS) | clock_skew.tcl on the RT and S5/U6 parasitics |
-| Clock pin slew at TT | 60 ps | 66.6 ps on 6 of 5,437 pins | pass | pass (partial sign-off) | sign-off |
-| Static IR drop | 1% partition, 2% top | 1.86% VSS at one cell (elsewhere under 0.5%) | 1.82% (0.61% at the specified bank power) | not run | sign-off |
-| DRC and LVS | clean | pass | pass | 291 router shorts at the mirrored slices' M6 pins; not run | sign-off, route report |
-| Whole sign-off | SIGNOFF PASS | 24 checks pass; slack, clocks, IR open | 26 checks pass; IR open | partial: 9 of 11 groups pass (clocks, crossings, sdc among them); slack, electrical fail | sign-off |
+| Top port registers around their mean | 30 ps | | | 14.9 ps clk at SS after the tree; flat figure not yet read | tree stage of T2 |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func at SS: setup -5.5 ps (1 endpoint), hold +12.1 ps; FF and shift mode not yet read; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
+| Clock skew, flat | 100 ps, edge registers 30 ps | | | not yet read (180.2 ps in run RT) | clock_skew.tcl |
+| Clock pin slew at TT | 60 ps | 67.8 ps on 2 of 5,437 pins | pass | pass | sign-off |
+| Slew | 320 ps | 321.6 ps at SS on 2 pins, 13 pins at TT, 22 at FF (359 ps) | pass | pass | sign-off |
+| Static IR drop | 1% partition, 2% top | pass (first rail above the memories now strapped) | 1.82% (0.61% at the specified bank power) | 3.54% VDD, 4.15% VSS at the update engine | sign-off |
+| DRC and LVS | clean | pass | pass | pass | sign-off |
+| Whole sign-off | SIGNOFF PASS | FAIL: 23 checks pass; electrical fails (slew); slack and clocks open; IR failed only on a pending row that nothing failed under (row removed) | OPEN: 26 checks pass, IR open | FAIL: IR fails (now a pending row); slack and levels open; routing, electrical, clocks, DRC and LVS pass | make signoff |
 | ECO revision | 3% of instances | not started | not started | not started | |
 
 ## Status
@@ -58,16 +64,19 @@ Closed:
 - Full RTL of every level at `TAPS` = 16, and the self-checking testbench
   of 14 tests in 12 runs, written from the specification. It passes on
   RTL, with 90% line and branch coverage and the mutant bars met at every
-  level (the update engine's draw after two runs were added for it).
-- Both partitions routed by the project's own scripts with no router
-  violation, each with a GDS: synthesis, scan-flop replacement, floorplan,
-  power grid, placement with scan stitching, clock trees, routing, a
-  threshold ECO stage and the final database. Partition abstracts are
-  written one corner a session.
-- The top's clock trees are drawn by `flow/clock_trunk.tcl`: its
-  registers lie within 22 ps at SS, its port registers within 16 ps of
-  their mean, and every partition within 9 ps of the top's mean, where the
-  tree builder spread them over 230 ps (`runs/physical_round3.rst`).
+  level.
+- Every level routed by make with no router violation and a GDS
+  (runs S6, U7, T2): synthesis, scan-flop replacement, floorplan, power
+  grid, placement with scan stitching, clock trees, routing, a threshold
+  ECO stage and the final database. The top's partitions keep their side
+  pins on M4, so the mirrored slices route clean (291 shorts in run RT).
+- Partition views: one corner a session, extracted with via resistances
+  as sign-off extracts and read back, with the measured clock insertion
+  beside each view; the top's trees are balanced to it.
+- The top's error bus has planned repeaters from the north pins to the
+  centre stage, each constant pin its own tie cell, and the top's repair
+  targets 160 ps of slew: its routing, electrical and clocks groups
+  pass.
 - Scan: chains stitched by location within one clock domain and one
   partition, 42 chains in all, none ending on a synchronizer's first
   stage; a shift simulation pushes a pattern through every chain.
@@ -75,37 +84,44 @@ Closed:
   targets with channel widths, SLVT share, utilization placed and routed,
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, and the ECO count.
-- `make signoff` rebuilds every level from a clean checkout and runs the
-  command and the own checks (`scripts/signoff_all.sh`). It has not yet
-  run end to end in one go; the figures above come from the stages run
-  one by one.
+- `make signoff` (`scripts/signoff_all.sh`) ran end to end in one go
+  as far as the own scan shift simulations: it rebuilt nothing that was
+  up to date, ran the three levels' sign-off whole and the own checks,
+  then stopped with a shell syntax error, because its script was edited
+  while it ran. The steps after it (the scan shift check's bad input,
+  flat timing in both modes at SS and FF, its bad input, clock skew and
+  its bad input) were then run by hand with the same commands. The
+  levels were built by make earlier in the same session, so this is not
+  yet a run from a clean checkout.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- The top is routed with 291 router shorts, every one at an M6 pin of
-  the mirrored slices 2 and 3: a mirrored partition's M6 tracks fall half
-  a pitch off the top's, while its M4 tracks are aligned. The partition
-  pins need shapes that serve both track phases. Its GDS and a partial
-  sign-off exist (clocks, crossings, parasitics, corners, sdc and
-  exceptions pass); setup misses by 134 ps on the error bus, whose 360 um from the north pins to the
-  centre stage has too few repeaters, hold by up to 14.5 ps at FF, and
-  the reset input's net reaches 1.3 ns of slew. The whole sign-off of the
-  top, its DRC and IR are not run.
-- Flat skew is 180 ps at SS against 100 ps: the partitions' registers
-  come up to 180 ps after the top's. The top's trees were balanced to the
-  insertion delay that the partitions' timing views state (91 to 132 ps
-  for a slice), while the flat netlist with parasitics gives the slice's
-  registers 217 to 265 ps after its pin, as its own tree stage measured.
-  The top's tree must take the measured figure. The flat check also finds
-  562 drivers without parasitics and fails on them.
-- The slice is about three times its cell estimate at the smallest
-  allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
-- Slice: setup misses by 5.2 ps on four paths whose cells are all SLVT
-  already; a resizing ECO with incremental routing is not written. The
-  clock pin slew and a local IR hot spot at the west edge are open.
+- Top IR: 3.54% VDD and 4.15% VSS against 2%, at the update engine,
+  once its own run's power (17.0 mW on 139 x 26 um) counts. The top's
+  grid and the assumed bump array need more feed over the update engine.
+  The first top run read a pass only because the partitions' runs had not
+  ended and their power was left out.
+- Top: hold -16.6 ps at FF on 85 endpoints and -1.4 ps at TT on 2 (ring
+  node and input port registers), setup -3.9 ps on one error bit. The
+  clock leaves spread from 15 ps at FF after the tree to 37 ps once
+  routed; a hold margin of 50 ps at global route did not converge, and
+  no hold repair follows detailed routing yet.
+- Slice: slew over 320 ps on 2 pins at SS (321.6 ps), 13 at TT and 22 at
+  FF, hold -0.16 ps at FF on one input, and clock pin slew of 67.8 ps at
+  TT on 2 west-edge port registers. A repair after detailed routing with
+  incremental routing, or a slew margin in the partitions' repair, is
+  still to be written.
+- Flat timing: the functional mode at SS misses setup by 5.5 ps on one
+  endpoint and meets hold (+12.1 ps), where run RT read -247.3 and
+  -48.0 ps; the check fails on 562 drivers that no SPEF annotates. The
+  other corners and modes and the flat skew were still running at this
+  commit.
 - IR drop: sign-off adds the memory views' clock energy to the locked
   macro power, so the update engine's banks draw 3.39 mW where the
-  specification gives 0.5 mW (`runs/update_signoff_r3.rst`).
+  specification gives 0.5 mW (`runs/update_signoff_r3.rst`). The slice's
+  IR now passes.
+- The slice is about three times its cell estimate at the smallest
+  allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - The ECO revision (south error bus, 489 ps east outputs) is not started.
   The base layout holds its provisions: the error-sign centre stage beside
   the update engine, 65 free south pin slots and 192 spare buffers with
