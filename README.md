@@ -41,7 +41,7 @@ levels is signed off.
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
 | Top port registers around their mean | 30 ps | | | 14.9 ps clk at SS after the tree; flat figure not yet read | tree stage of T2 |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift mode not yet read; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift at SS: setup +231.7 ps, hold -173.8 ps (218 endpoints); shift at FF not yet read; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
 | Clock skew, flat | 100 ps, edge registers 30 ps | | | not yet read (180.2 ps in run RT) | clock_skew.tcl |
 | Clock pin slew at TT | 60 ps | 67.8 ps on 2 of 5,437 pins | pass | pass | sign-off |
 | Slew | 320 ps | 321.6 ps at SS on 2 pins, 13 pins at TT, 22 at FF (359 ps) | pass | pass | sign-off |
@@ -114,8 +114,9 @@ Open (each with its figure in `signoff/pending` or the run records):
 - Flat timing, functional mode: setup -5.5 ps at SS on one endpoint,
   hold +12.1 ps at SS and -23.6 ps at FF on 296 endpoints, where run RT
   read -247.3, -48.0 and -53.7 ps; the check fails on 562 drivers that no
-  SPEF annotates. Shift mode and the flat skew were still running at this
-  commit.
+  SPEF annotates. Shift mode at SS meets setup (+231.7 ps) and misses
+  hold by 173.8 ps on 218 endpoints (run RT: -140.3 ps). Shift mode at FF
+  and the flat skew were still running at this commit.
 - IR drop: sign-off adds the memory views' clock energy to the locked
   macro power, so the update engine's banks draw 3.39 mW where the
   specification gives 0.5 mW (`runs/update_signoff_r3.rst`). The slice's
