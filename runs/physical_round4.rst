@@ -145,3 +145,14 @@ Flat timing (``scripts/flat_timing.tcl`` on the sign-off parasitics of
 the three runs), functional mode at SS: setup -5.5 ps on one endpoint,
 hold +12.1 ps, where run RT read -247.3 ps and -48.0 ps. The check still
 fails on 562 drivers that neither SPEF annotates.
+
+At FF in functional mode, setup +140.3 ps and hold -23.6 ps on 296
+endpoints (run RT: -53.7 ps). In shift mode setup is met at both
+corners, and hold misses by 173.8 ps on 218 endpoints at SS and by
+118.2 ps on 318 at FF (run RT: -140.3 and -107.0 ps). The flat skew
+(``scripts/clock_skew.tcl``) was still running when this record was
+written.
+
+The top's second whole run ended SIGNOFF FAIL with 26 checks passed: IR
+failed (now a pending row), slack and levels open.
+

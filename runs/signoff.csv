@@ -24,7 +24,7 @@ sfe_top,exceptions,16
 sfe_top,hold_slack_ns,-0.016599
 sfe_top,max_delays_ns,0.941
 sfe_top,period_ns,0.941
-sfe_top,power_mw,8.31834
+sfe_top,power_mw,222.946
 sfe_top,setup_slack_ns,-0.003857
 sfe_top,synth_cells,4746
 sfe_top,timed_endpoints,11226

@@ -41,13 +41,13 @@ levels is signed off.
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
 | Top port registers around their mean | 30 ps | | | 14.9 ps clk at SS after the tree; flat figure not yet read | tree stage of T2 |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift at SS: setup +231.7 ps, hold -173.8 ps (218 endpoints); shift at FF not yet read; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift: setup +231.7 / +484.8 ps, hold -173.8 ps (218 endpoints) / -118.2 ps (318) at SS / FF; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
 | Clock skew, flat | 100 ps, edge registers 30 ps | | | not yet read (180.2 ps in run RT) | clock_skew.tcl |
 | Clock pin slew at TT | 60 ps | 67.8 ps on 2 of 5,437 pins | pass | pass | sign-off |
 | Slew | 320 ps | 321.6 ps at SS on 2 pins, 13 pins at TT, 22 at FF (359 ps) | pass | pass | sign-off |
 | Static IR drop | 1% partition, 2% top | pass (first rail above the memories now strapped) | 1.82% (0.61% at the specified bank power) | 3.54% VDD, 4.15% VSS at the update engine | sign-off |
 | DRC and LVS | clean | pass | pass | pass | sign-off |
-| Whole sign-off | SIGNOFF PASS | FAIL: 23 checks pass; electrical fails (slew); slack and clocks open; IR failed only on a pending row that nothing failed under (row removed) | OPEN: 26 checks pass, IR open | FAIL: IR fails (now a pending row); slack and levels open; routing, electrical, clocks, DRC and LVS pass | make signoff |
+| Whole sign-off | SIGNOFF PASS | FAIL: 23 checks pass; electrical fails (slew); slack and clocks open; IR failed only on a pending row that nothing failed under (row removed) | OPEN: 26 checks pass, IR open | FAIL: 26 checks pass; IR fails (now a pending row); slack and levels open | make signoff |
 | ECO revision | 3% of instances | not started | not started | not started | |
 
 ## Status
@@ -115,8 +115,9 @@ Open (each with its figure in `signoff/pending` or the run records):
   hold +12.1 ps at SS and -23.6 ps at FF on 296 endpoints, where run RT
   read -247.3, -48.0 and -53.7 ps; the check fails on 562 drivers that no
   SPEF annotates. Shift mode at SS meets setup (+231.7 ps) and misses
-  hold by 173.8 ps on 218 endpoints (run RT: -140.3 ps). Shift mode at FF
-  and the flat skew were still running at this commit.
+  hold by 173.8 ps on 218 endpoints (run RT: -140.3 ps), and at FF by
+  118.2 ps on 318 (run RT: -107.0 ps). The flat skew was still running
+  at this commit.
 - IR drop: sign-off adds the memory views' clock energy to the locked
   macro power, so the update engine's banks draw 3.39 mW where the
   specification gives 0.5 mW (`runs/update_signoff_r3.rst`). The slice's
