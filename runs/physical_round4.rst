@@ -150,8 +150,10 @@ At FF in functional mode, setup +140.3 ps and hold -23.6 ps on 296
 endpoints (run RT: -53.7 ps). In shift mode setup is met at both
 corners, and hold misses by 173.8 ps on 218 endpoints at SS and by
 118.2 ps on 318 at FF (run RT: -140.3 and -107.0 ps). The flat skew
-(``scripts/clock_skew.tcl``) was still running when this record was
-written.
+(``scripts/clock_skew.tcl``) is 79.7 ps at SS over 23,282 pins (run RT:
+180.2 ps), the top's 1,219 port registers lie within 27.4 ps of their
+mean, and 433 of 1,723 partition edge registers lie more than 30 ps from
+the top registers they talk to, worst 52.5 ps.
 
 The top's second whole run ended SIGNOFF FAIL with 26 checks passed: IR
 failed (now a pending row), slack and levels open.

@@ -40,9 +40,9 @@ levels is signed off.
 | SLVT share, routed | at most 35% | 17.2% | 4.7% | 4.7% | check_vt_share.tcl in make signoff |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
-| Top port registers around their mean | 30 ps | | | 14.9 ps clk at SS after the tree; flat figure not yet read | tree stage of T2 |
+| Top port registers around their mean | 30 ps | | | 27.4 ps at SS, flat (1,219 registers) | clock_skew.tcl on the S6, U7, T2 parasitics |
 | Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift: setup +231.7 / +484.8 ps, hold -173.8 ps (218 endpoints) / -118.2 ps (318) at SS / FF; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
-| Clock skew, flat | 100 ps, edge registers 30 ps | | | not yet read (180.2 ps in run RT) | clock_skew.tcl |
+| Clock skew, flat | 100 ps, edge registers 30 ps | | | 79.7 ps flat (run RT: 180.2); edge registers up to 52.5 ps off, 433 of 1,723 over 30 ps | clock_skew.tcl on the S6, U7, T2 parasitics |
 | Clock pin slew at TT | 60 ps | 67.8 ps on 2 of 5,437 pins | pass | pass | sign-off |
 | Slew | 320 ps | 321.6 ps at SS on 2 pins, 13 pins at TT, 22 at FF (359 ps) | pass | pass | sign-off |
 | Static IR drop | 1% partition, 2% top | pass (first rail above the memories now strapped) | 1.82% (0.61% at the specified bank power) | 3.54% VDD, 4.15% VSS at the update engine | sign-off |
@@ -116,8 +116,11 @@ Open (each with its figure in `signoff/pending` or the run records):
   read -247.3, -48.0 and -53.7 ps; the check fails on 562 drivers that no
   SPEF annotates. Shift mode at SS meets setup (+231.7 ps) and misses
   hold by 173.8 ps on 218 endpoints (run RT: -140.3 ps), and at FF by
-  118.2 ps on 318 (run RT: -107.0 ps). The flat skew was still running
-  at this commit.
+  118.2 ps on 318 (run RT: -107.0 ps). Flat skew is 79.7 ps at SS (run
+  RT: 180.2 ps) and the top's port registers lie within 27.4 ps of their
+  mean, but 433 of 1,723 partition edge registers are more than 30 ps
+  from the top registers they talk to (worst 52.5 ps, update engine lane
+  3 against slice 3).
 - IR drop: sign-off adds the memory views' clock energy to the locked
   macro power, so the update engine's banks draw 3.39 mW where the
   specification gives 0.5 mW (`runs/update_signoff_r3.rst`). The slice's
