@@ -11,7 +11,7 @@ BUILD         ?= build
 SDC_DIR       ?= constraints
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
 PLACE_DENSITY ?= 0.60
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 ABSTRACT_STAGE ?= 6_final
 
 THREADS  := 4
