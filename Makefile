@@ -45,8 +45,9 @@ CTS_sfe_top := flow/clock_trunk.tcl
 # bounds of its own to it.
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
 ROUTE       := $(SESSION) flow/corners.tcl flow/route.tcl
-ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/eco_apply.tcl flow/extract.tcl
-FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py flow/extract.tcl
+REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/extract.tcl flow/extract_spef.tcl
+ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_spef.tcl
+FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py flow/extract.tcl flow/extract_spef.tcl
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -130,11 +131,20 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/6_route.sha256
 	$$(call run_stage,$(1),6_route,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/5_cts.odb \
 		SDC=$(firstword $(call flow_sdc,$(1))) $(OPENROAD) flow/route.tcl)
 
-$(BUILD)/$(1)/6_eco.sha256: $(ECO) $(call flow_sdc,$(1)) $(BUILD)/$(1)/6_route.odb FORCE
+$(BUILD)/$(1)/6_repair.sha256: $(REPAIR) $(call flow_sdc,$(1)) $(BUILD)/$(1)/6_route.odb \
+		$$(TOP_VIEWS_$(1)) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/6_repair.odb: $(BUILD)/$(1)/6_repair.sha256
+	$$(call run_stage,$(1),6_repair,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/6_route.odb \
+		SDC=$(firstword $(call flow_sdc,$(1))) $(OPENROAD) flow/eco_repair.tcl)
+
+$(BUILD)/$(1)/6_eco.sha256: $(ECO) $(call flow_sdc,$(1)) $(BUILD)/$(1)/6_repair.odb \
+		$$(TOP_VIEWS_$(1)) FORCE
 	$$(write_stamp)
 
 $(BUILD)/$(1)/6_eco.odb: $(BUILD)/$(1)/6_eco.sha256
-	$$(call run_stage,$(1),6_eco,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/6_route.odb \
+	$$(call run_stage,$(1),6_eco,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/6_repair.odb \
 		SDC=$(firstword $(call flow_sdc,$(1))) $(OPENROAD) flow/eco_timing.tcl)
 
 $(BUILD)/$(1)/6_final.sha256: $(FINAL) $(call flow_sdc,$(1)) $(BUILD)/$(1)/6_eco.odb \
@@ -153,13 +163,14 @@ $(BUILD)/$(1)/reports/route.png: $(BUILD)/$(1)/reports/route.sha256
 	$$(call run_stage,$(1),image_route,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/6_final.odb \
 		IMAGE=route $(OPENROAD) flow/image.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-repair $(1)-final
 $(1)-synth:     $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-pdn:       $(BUILD)/$(1)/3_pdn.odb
 $(1)-place:     $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/reports/place.png
 $(1)-cts:       $(BUILD)/$(1)/5_cts.odb
 $(1)-route:     $(BUILD)/$(1)/6_route.odb
+$(1)-repair:    $(BUILD)/$(1)/6_repair.odb
 $(1)-final:     $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/reports/route.png
 
 endef

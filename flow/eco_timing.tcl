@@ -4,21 +4,17 @@
 
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/extract.tcl
 
-open_corner_checkpoint [env_or IN $out/6_route.odb] 1
-set_propagated_clock [all_clocks]
+set in [require_file [env_or IN $out/6_repair.odb]]
 set stage_start [clock seconds]
+file mkdir $out/eco
 
 # ----------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------
-source $flow_dir/extract.tcl
-extract_layout
-file mkdir $out/eco
-write_spef $out/eco/6_route.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $out/eco/6_route.spef
-}
+set spef [extract_in_child $in $out/eco/6_repair.spef $out/logs/6_eco_extract.log]
+open_extracted_checkpoint $in $spef
 
 set hold_before [dict create]
 foreach corner $repair_corners {
@@ -133,6 +129,7 @@ puts $report [format "%-34s %14d" "Clock pins over $slew_target ps, slow" $slew_
 foreach corner $repair_corners {
     puts $report [format "%-34s %14.1f" "WNS hold before swaps, $corner (ps)" \
         [dict get $hold_before $corner]]
+    puts $report [format "%-34s %14d" "Pins over slew limit, $corner" [slew_violators $corner]]
 }
 write_figures $report
 puts $report [format "%-34s %14d" "ECO stage (s)" [expr {[clock seconds] - $stage_start}]]
@@ -152,13 +149,6 @@ foreach corner $repair_corners {
     }
 }
 
-# Extraction drops the router's patches from this session's database, so
-# the swaps are made again on the routed database in a session of its own.
-set swap_file [open $out/eco/swaps.txt w]
-foreach item $swapped {
-    puts $swap_file [lindex $item 0]\t[lindex $item 2]
-}
-close $swap_file
-exec openroad -exit -no_init -threads 1 $flow_dir/eco_apply.tcl \
-    > $out/logs/6_eco_apply.log 2>@1
-require_file $out/6_eco.odb
+global_connect
+check_supply_pins
+write_db $out/6_eco.odb

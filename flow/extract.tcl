@@ -36,3 +36,47 @@ proc extract_layout {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [require_file $::rcx_rules]
 }
+
+# Opens a routed database with both corners on its extracted
+# parasitics. The SDC comes after the parasitics, since its port delays
+# take the register nearest the clock's mean arrival as their reference,
+# and without wires a different register is chosen than sign-off's
+# (the slice's coef_addr[0] hold read +9.5 ps here against -0.2 ps at
+# sign-off).
+proc open_extracted_checkpoint {path spef} {
+    read_db [require_file $path]
+    read_corner_views
+    foreach corner $::repair_corners {
+        read_spef -corner $corner [require_file $spef]
+    }
+    set_stage_derates
+    set ::clock_tree_built 1
+    read_stage_sdc
+    set_corner_rc
+    set_stage_dont_use
+    set_propagated_clock [all_clocks]
+}
+
+# Extracts a routed database in a session of its own, which keeps the
+# caller's database whole: extraction drops the router's patches.
+proc extract_in_child {path spef log} {
+    set ::env(IN) $path
+    set ::env(SPEF) $spef
+    exec openroad -exit -no_init -threads 4 $::flow_dir/extract_spef.tcl > $log 2>@1
+    return [require_file $spef]
+}
+
+# Pins over their slew limit at each corner, from the checker's own
+# violator list.
+proc slew_violators {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[string match "*VIOLATED*" $line]} {
+            incr count
+        }
+    }
+    return $count
+}

@@ -4,15 +4,16 @@
 
 source [file dirname [file normalize [info script]]]/session.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/extract.tcl
 
-open_corner_checkpoint [env_or IN $out/6_route.odb] 1
-set_propagated_clock [all_clocks]
+set in [require_file [env_or IN $out/6_eco.odb]]
 set stage_start [clock seconds]
+set spef [extract_in_child $in $out/6_final.spef $out/logs/6_final_extract.log]
+open_extracted_checkpoint $in $spef
 
 # ----------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------
-# Written ahead of extraction, which drops the router's patches.
 global_connect
 check_supply_pins
 write_db  $out/6_final.odb
@@ -48,15 +49,6 @@ require_file $out/6_final.gds
 # ----------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------
-# The kit has one extraction rule set. Its parasitics are read into
-# each corner on its own.
-source $flow_dir/extract.tcl
-extract_layout
-write_spef $out/6_final.spef
-foreach corner $repair_corners {
-    read_spef -corner $corner $out/6_final.spef
-}
-
 set report [open $out/reports/final.txt w]
 puts $report "Final layout of $level, extracted, slow and fast corners, 5% derates"
 puts $report ""

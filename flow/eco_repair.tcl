@@ -1,0 +1,290 @@
+# ======================================================================
+# eco_repair.tcl  Slew, clock pin slew and hold repair after detailed route
+# ======================================================================
+# The repair at global route works on estimated wires. Some long nets
+# meet the slew limit there and miss it once routed, and some hold
+# paths that had their margin at global route lose it to the routed
+# clock leaves. This stage judges the routed database on its extracted
+# parasitics, repairs what misses, legalises the new and changed cells
+# with every other cell locked, and routes the touched nets again.
+
+source [file dirname [file normalize [info script]]]/session.tcl
+source $flow_dir/corners.tcl
+
+set in [require_file [env_or IN $out/6_route.odb]]
+set stage_start [clock seconds]
+file mkdir $out/eco
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+source $flow_dir/extract.tcl
+set spef [extract_in_child $in $out/eco/6_route.spef $out/logs/6_repair_extract.log]
+open_extracted_checkpoint $in $spef
+
+# ----------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------
+set slew_target [env_or ECO_CLOCK_SLEW 75]
+proc clock_pins_over {target} {
+    set over {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $target} {
+            lappend over $pin
+        }
+    }
+    return $over
+}
+
+set report [open $out/reports/eco_repair.txt w]
+puts $report "Repair of $level after detailed route, extracted, 5% derates"
+puts $report ""
+puts $report [format "%-34s %14s" "Before repair" "Value"]
+write_figures $report
+foreach corner $repair_corners {
+    puts $report [format "%-34s %14d" "Pins over slew limit, $corner" [slew_violators $corner]]
+}
+puts $report [format "%-34s %14d" "Clock pins over $slew_target ps, slow" \
+    [llength [clock_pins_over $slew_target]]]
+flush $report
+
+# ----------------------------------------------------------------------
+# Netlist before the edits
+# ----------------------------------------------------------------------
+# Each instance's master and place, and each signal net's pins, so that
+# the nets whose pins changed or moved can be found after the edits.
+proc instance_state {} {
+    set state [dict create]
+    foreach inst [[block] getInsts] {
+        dict set state [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+    }
+    return $state
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+remove_fillers
+set before [instance_state]
+set net_before [dict create]
+foreach net [signal_nets] {
+    dict set net_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------
+# Repair judges slew at the slow corner only. The fast corner's input
+# pins hold up to 40% more capacitance, so on a long net the slew there
+# reads up to 12% above the slow one (place18833/A: 321.6 ps slow,
+# 359.0 ps fast, limit 320 ps). The partitions are repaired to 270 ps at
+# the slow corner; the top's constraints already hold 160 ps.
+if {$level ne "sfe_top"} {
+    set_max_transition [env_or ECO_MAX_SLEW 270] [current_design]
+}
+repair_design -cap_margin 10
+
+# ----------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------
+# A leaf whose registers see more than the target at the slow corner
+# gets the next stronger clock buffer. The stronger buffer is wider, so
+# it is legalised and its nets routed again with the rest.
+set leaf_upsize {
+    BUFx12f BUFx16f
+    BUFx16f BUFx24
+}
+set leaves_upsized {}
+foreach pin [clock_pins_over $slew_target] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[lsearch -exact $leaves_upsized [$inst getName]] >= 0} {
+        continue
+    }
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $name -> size tag]} {
+        continue
+    }
+    if {![dict exists $leaf_upsize $size]} {
+        continue
+    }
+    set bigger [[ord::get_db] findMaster [dict get $leaf_upsize $size]_ASAP7_75t_$tag]
+    if {$bigger eq "NULL"} {
+        continue
+    }
+    puts "eco_repair: clock leaf [$inst getName] $name -> [$bigger getName],\
+        [llength [$net getITerms]] pins, worst sink [get_full_name $pin]\
+        [format %.1f [get_property $pin slew_max]] ps"
+    $inst swapMaster $bigger
+    lappend leaves_upsized [$inst getName]
+}
+
+# ----------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------
+# The hold buffers are freed for this repair only, as at global route.
+set hold_cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_$primary_tag]
+if {[llength $hold_cells] > 0} {
+    unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 10
+if {[llength $hold_cells] > 0} {
+    set_dont_use $hold_cells
+}
+
+# ----------------------------------------------------------------------
+# Legalisation of the new and changed cells only
+# ----------------------------------------------------------------------
+set locked {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        continue
+    }
+    lassign [dict get $before $name] master x y status
+    if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+run_clean "check_placement" { check_placement -verbose }
+
+# ----------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------
+# A net loses its wires where one of its pins was added, removed or
+# moved, or its cell changed master; the incremental global route and
+# the detailed router then route it again.
+set added 0
+set resized 0
+set moved 0
+set changed_insts [dict create]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        dict set changed_insts $name 1
+        continue
+    }
+    lassign [dict get $before $name] master x y status
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        dict set changed_insts $name 1
+    } elseif {[list $x $y] ne [$inst getLocation]} {
+        incr moved
+        dict set changed_insts $name 1
+    }
+}
+set removed 0
+dict for {name -} $before {
+    if {[[block] findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+set rerouted 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    set touched [expr {![dict exists $net_before $name]
+        || [dict get $net_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {!$touched} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+
+# ----------------------------------------------------------------------
+# Detailed route of the touched nets
+# ----------------------------------------------------------------------
+# With nothing touched, the routing stands as it is.
+set route_start [clock seconds]
+set markers 0
+if {$rerouted > 0} {
+    set_thread_count [env_or ROUTE_THREADS 4]
+    set drc_file $out/reports/eco_route_drc.rpt
+    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
+    set drc [open $drc_file r]
+    foreach line [split [read $drc] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $drc
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+set antenna_count [check_antennas -report_file $out/reports/eco_antennas.txt]
+
+filler_placement $fill_cells
+global_connect
+check_supply_pins
+
+puts $report ""
+puts $report [format "%-34s %14s" "Edits" "Value"]
+puts $report [format "%-34s %14d" "Cells added" $added]
+puts $report [format "%-34s %14d" "Cells resized" $resized]
+puts $report [format "%-34s %14d" "Cells moved by legalisation" $moved]
+puts $report [format "%-34s %14d" "Cells removed" $removed]
+puts $report [format "%-34s %14d" "Clock leaf buffers upsized" [llength $leaves_upsized]]
+puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
+puts $report [format "%-34s %14d" "Router markers" $markers]
+puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]
+puts $report [format "%-34s %14d" "Detailed route (s)" $route_seconds]
+puts $report [format "%-34s %14d" "Repair stage (s)" [expr {[clock seconds] - $stage_start}]]
+puts $report ""
+puts $report "The figures after repair are judged on the next stage's extraction"
+puts $report "(eco.txt)."
+close $report
+
+if {$markers > 0} {
+    write_db $out/6_repair_markers.odb
+    error "eco_repair.tcl: $markers router markers, see $drc_file"
+}
+write_db $out/6_repair.odb
