@@ -258,13 +258,48 @@ if {!$development} {
     set spef_warnings [load_parasitics]
     result [expr {[llength $spef_warnings] == 0}] parasitics_read \
         "[llength $spef_warnings] warnings reading the top's SPEF and [dict size $partitions] partition copies [lrange $spef_warnings 0 1]"
-    set text [captured {report_parasitic_annotation}]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    # A driver whose net has no other pin (an unread output, a spare
+    # buffer, an unused trunk tap) has no wire and no SPEF entry, and
+    # times nothing. It is counted apart; any other driver fails.
+    set text [captured {report_parasitic_annotation -report_unannotated}]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
         stop parasitics_annotated "report_parasitic_annotation not understood: [string trim $text]"
     }
-    regexp {Found (\d+) partially unannotated drivers} $text -> partial
-    result [expr {$unannotated == 0 && $partial == 0}] parasitics_annotated \
-        "$unannotated unannotated, $partial partially annotated drivers"
+    set section ""
+    set listed 0
+    set floating 0
+    set loaded {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {[regexp {^Found \d+ unannotated} $name]} {
+            set section unannotated
+            continue
+        } elseif {[regexp {^Found \d+ partially} $name]} {
+            set section partial
+            continue
+        } elseif {$name eq "" || $section ne "unannotated"} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            stop parasitics_annotated "unannotated driver $name not found"
+        }
+        incr listed
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]]
+            + [llength [get_ports -quiet -of_objects $net]] <= 1} {
+            incr floating
+        } else {
+            lappend loaded $name
+        }
+    }
+    if {$listed != $unannotated} {
+        stop parasitics_annotated "$unannotated unannotated drivers reported, $listed listed"
+    }
+    result [expr {[llength $loaded] == 0 && $partial == 0}] parasitics_annotated \
+        "[llength $loaded] unannotated drivers with loads [lrange $loaded 0 1],\
+        $partial partially annotated, $floating without loads"
 }
 
 # ----------------------------------------------------------------------
