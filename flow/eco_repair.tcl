@@ -25,7 +25,7 @@ open_extracted_checkpoint $in $spef
 # ----------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------
-set slew_target [env_or ECO_CLOCK_SLEW 75]
+set slew_target [env_or ECO_CLOCK_SLEW 70]
 proc clock_pins_over {target} {
     set over {}
     foreach pin [all_registers -clock_pins] {
@@ -109,13 +109,32 @@ repair_design -cap_margin 10
 # ----------------------------------------------------------------------
 # Clock pin slew
 # ----------------------------------------------------------------------
-# A leaf whose registers see more than the target at the slow corner
-# gets the next stronger clock buffer. The stronger buffer is wider, so
-# it is legalised and its nets routed again with the rest.
+# A leaf whose sinks see more than the target at the slow corner takes
+# the next stronger clock buffer, step by step, until its worst sink
+# meets the target or no stronger buffer is left. The stronger buffers
+# are wider, so they are legalised and their nets routed again with the
+# rest. A target of 75 ps left the slice's west port registers at
+# 61.8 ps at TT against 60 ps: their leaf also drives a memory's two
+# clock pins, 50 of its 58 fF.
 set leaf_upsize {
     BUFx12f BUFx16f
     BUFx16f BUFx24
 }
+proc worst_sink_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 set leaves_upsized {}
 foreach pin [clock_pins_over $slew_target] {
     set net [[sta::sta_to_db_pin $pin] getNet]
@@ -130,22 +149,26 @@ foreach pin [clock_pins_over $slew_target] {
     if {[lsearch -exact $leaves_upsized [$inst getName]] >= 0} {
         continue
     }
-    set name [[$inst getMaster] getName]
-    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $name -> size tag]} {
-        continue
+    set first [[$inst getMaster] getName]
+    set slew_before [worst_sink_slew $net]
+    while {[worst_sink_slew $net] > $slew_target} {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $name -> size tag]
+            || ![dict exists $leaf_upsize $size]} {
+            break
+        }
+        set bigger [[ord::get_db] findMaster [dict get $leaf_upsize $size]_ASAP7_75t_$tag]
+        if {$bigger eq "NULL"} {
+            break
+        }
+        $inst swapMaster $bigger
     }
-    if {![dict exists $leaf_upsize $size]} {
-        continue
+    if {[[$inst getMaster] getName] ne $first} {
+        lappend leaves_upsized [$inst getName]
     }
-    set bigger [[ord::get_db] findMaster [dict get $leaf_upsize $size]_ASAP7_75t_$tag]
-    if {$bigger eq "NULL"} {
-        continue
-    }
-    puts "eco_repair: clock leaf [$inst getName] $name -> [$bigger getName],\
-        [llength [$net getITerms]] pins, worst sink [get_full_name $pin]\
-        [format %.1f [get_property $pin slew_max]] ps"
-    $inst swapMaster $bigger
-    lappend leaves_upsized [$inst getName]
+    puts "eco_repair: clock leaf [$inst getName] $first -> [[$inst getMaster] getName],\
+        [llength [$net getITerms]] pins, worst sink [format %.1f $slew_before] ->\
+        [format %.1f [worst_sink_slew $net]] ps"
 }
 
 # ----------------------------------------------------------------------

@@ -83,9 +83,12 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
 # ----------------------------------------------------------------------
 # A leaf buffer whose registers see more than the slew target at the
 # slow corner takes its SLVT twin, which drives harder on the same
-# footprint. 75 ps at the slow corner is about 58 ps at the typical one,
-# where the specification's 60 ps is judged.
-set slew_target [env_or ECO_CLOCK_SLEW 75]
+# footprint. The specification's 60 ps is judged at the typical corner,
+# where a leaf at 75 ps at the slow corner still read 61.8 ps, and the
+# slice's west port leaf after the repair stage's upsizing to 70 ps read
+# 59.2 ps. The swap costs no routing, so its target is below the repair
+# stage's.
+set slew_target [env_or ECO_CLOCK_SLEW 65]
 set leaves_swapped 0
 foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $slew_target} {
