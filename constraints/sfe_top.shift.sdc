@@ -97,8 +97,12 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # Scan chains never cross between clk and ring_clk, so every path between
 # them is a functional crossing that shift never captures (scan_en selects
 # SI). They keep the functional bound of one clk period, without clock
-# latency, and no hold check, as in functional mode.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# latency, and no hold check, as in functional mode. The clk side includes
+# the gate clocks above, which clock every partition register in this
+# mode: flat timing found the partitions' ring node holding registers
+# timed against them (hold -173.8 ps at SS).
+set clk_side [get_clocks {clk clk_u_gate_*}]
+set_max_delay 941 -ignore_clock_latency -from $clk_side -to [get_clocks ring_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to $clk_side
+set_false_path -hold -from $clk_side -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to $clk_side

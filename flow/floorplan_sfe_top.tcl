@@ -376,10 +376,14 @@ proc move_top_scan_outs {} {
 # stage. They are held like the port registers through global
 # placement and may not be removed: the timing repair after the tree
 # took out two thirds of them when it was free to.
-# A BUFx4f stage 60 um apart took 46 ps at SS in LVT; stages of 90 um in
-# SLVT halve the stage count for less delay over the run. The repeaters
-# are not open to the threshold ECO, so they are drawn in SLVT here.
-set repeater_step 90.0
+# A BUFx4f stage 60 um apart took 46 ps at SS in LVT, and SLVT stages
+# go further for less delay over the run. At 90 um the last stage, from
+# the last repeater to a centre register below the channel's end, ran
+# 97 um with 122 ps of slew and missed by 3.9 ps (err_sign[23], run T2);
+# at 80 um each bit gets one repeater more and stages of about 72 um.
+# The repeaters are not open to the threshold ECO, so they are drawn in
+# SLVT here.
+set repeater_step 80.0
 set repeater_cell BUFx4f_ASAP7_75t_SL
 
 proc plant_error_repeaters {channel_x0 channel_x1 corner_y end_y} {

@@ -55,15 +55,20 @@ if {$level ne "sfe_top"} {
     # ------------------------------------------------------------------
     # Channel rails and straps as in the partitions, M7 straps down to
     # the partitions' M6 pins, and a mesh on M8 and M9 whose M9 straps
-    # are the top's supply pins. M8 and M9 straps stand 10.8 um apart.
+    # are the top's supply pins. The mesh carries the current sideways
+    # from the bumps, and at 1.6 um straps 10.8 um apart the drop over
+    # the update engine (17 mW on 139 x 26 um) read 3.7% VDD and 4.2%
+    # VSS against 2%. Straps of 1.9 um (the deck allows under 2 um) 4.6
+    # um apart read 1.8% and 1.9% on the same layout; denser M7 straps
+    # gained under 0.1%.
     define_pdn_grid -name core -voltage_domains CORE -pins {M9}
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 3.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 5.0
+    add_pdn_stripe -grid core -layer M8 -width 1.9   -spacing 0.4   -pitch 4.6  -offset 3.0
+    add_pdn_stripe -grid core -layer M9 -width 1.9   -spacing 0.4   -pitch 4.6  -offset 4.85
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}

@@ -9,9 +9,9 @@
 # ----------------------------------------------------------------------
 # Bump centres in um from the die's south-west corner. The first net
 # sits on the corner bump, and the nets alternate along rows and columns.
-# The first column is centred on a VDD strap of M9 (18.88 um), so a pad
-# edge leaves at least 1.2 um of any strap that it cuts under the pad.
-# At 20 um, slivers of 0.08 um would count as feeds.
+# The first column is centred on a VDD strap of M9 (18.88 um). A strap
+# counts as a feed only where the pad covers its whole width, so that
+# slivers under a pad's edge are not taken for feeds.
 set bump_pitch    40.0
 set bump_offset_x 18.88
 set bump_offset_y 22.0
@@ -411,6 +411,11 @@ for {set row 0} {$row < $rows} {incr row} {
             }
             lassign $under x0 y0 x1 y1
             set width [expr {min($x1 - $x0, $y1 - $y0)}]
+            # A strap that the pad's edge cuts along its length is no feed.
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$width < min($sx1 - $sx0, $sy1 - $sy0)} {
+                continue
+            }
             if {$narrowest eq "" || $width < $narrowest} {
                 set narrowest $width
             }
