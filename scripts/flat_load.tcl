@@ -287,7 +287,7 @@ if {!$development} {
         }
         incr listed
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] == 1 && [llength [get_pins -quiet -of_objects $net]]
+        if {[llength $net] != 1 || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]]
             + [llength [get_ports -quiet -of_objects $net]] <= 1} {
             incr floating
         } else {
