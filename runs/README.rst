@@ -16,7 +16,9 @@ of 91060b7) and the flow of the commits named in their records. Runs
 E2 to T2 used the RTL of commit f72bb03 and the flow of the commits named
 in physical_round4.rst; E2 and E3 ran the top's stages by hand on
 placement- and tree-stage views of the slice, and are no sign-off
-figures. The record of each run is named in the last column.
+figures. Runs S7, U8 and T3 used the same RTL and the flow of the
+commits named in physical_round5.rst. The record of each run is named in
+the last column.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,33 @@ figures. The record of each run is named in the last column.
      - pass
      - 22,517 cells, 84.4%; 0 router violations; clocks pass, IR 4.15%
      - physical_round4.rst
+   * - S7
+     - sfe_slice
+     - whole sign-off
+     - +8.1
+     - 0
+     - +6.3
+     - none
+     - pass
+     - 81,387 cells, 48.2%; SIGNOFF PASS
+     - physical_round5.rst
+   * - U8
+     - sfe_update
+     - whole sign-off
+     - +28.0
+     - 0
+     - +10.9
+     - none
+     - pass
+     - 9,089 cells, 52.4%; 26 checks pass, IR open
+     - physical_round5.rst
+   * - T3
+     - sfe_top
+     - whole sign-off
+     - +18.7
+     - 0
+     - +0.4
+     - none
+     - pass
+     - 22,991 cells, 84.4%; 28 checks pass, levels open; IR 1.89%
+     - physical_round5.rst

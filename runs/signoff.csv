@@ -1,34 +1,34 @@
 name,figure,value
 sfe_slice,bench_latency_cycles,10
 sfe_slice,bench_samples_per_cycle,32
-sfe_slice,cell_area_um2,10046
+sfe_slice,cell_area_um2,10048.3
 sfe_slice,core_area_um2,22193.7
 sfe_slice,die_area_um2,22844.2
 sfe_slice,excepted_endpoints,324
 sfe_slice,exceptions,12
-sfe_slice,hold_slack_ns,-0.000157
+sfe_slice,hold_slack_ns,0.006346
 sfe_slice,max_delays_ns,0.941
 sfe_slice,period_ns,0.941
-sfe_slice,power_mw,49.4122
-sfe_slice,setup_slack_ns,0.003653
+sfe_slice,power_mw,49.4246
+sfe_slice,setup_slack_ns,0.008056
 sfe_slice,synth_cells,71332
 sfe_slice,timed_endpoints,22500
-sfe_slice,wire_length_um,412897
+sfe_slice,wire_length_um,412916
 sfe_top,bench_latency_cycles,10
 sfe_top,bench_samples_per_cycle,32
-sfe_top,cell_area_um2,1679.79
+sfe_top,cell_area_um2,1730.76
 sfe_top,core_area_um2,114946
 sfe_top,die_area_um2,116871
 sfe_top,excepted_endpoints,364
 sfe_top,exceptions,16
-sfe_top,hold_slack_ns,-0.016599
+sfe_top,hold_slack_ns,0.000387
 sfe_top,max_delays_ns,0.941
 sfe_top,period_ns,0.941
-sfe_top,power_mw,222.946
-sfe_top,setup_slack_ns,-0.003857
+sfe_top,power_mw,223.06
+sfe_top,setup_slack_ns,0.018691
 sfe_top,synth_cells,4746
 sfe_top,timed_endpoints,11226
-sfe_top,wire_length_um,194102
+sfe_top,wire_length_um,193972
 sfe_update,bench_latency_cycles,10
 sfe_update,bench_samples_per_cycle,32
 sfe_update,cell_area_um2,1342.32

@@ -14,40 +14,43 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T2">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T3">
 
-*The top level routed with its five partitions, north at the top (run T2).*
+*The top level routed with its five partitions, north at the top (run T3).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures. Every level was rebuilt by make from RTL to GDS in this round
-(runs S6, U7 and T2, `runs/physical_round4.rst`), on the RTL of commit
-f72bb03 and the flow of commit d0c1cbc, and signed off whole: the
-partitions by `make signoff`, the top by a second whole run after the
-partitions' runs had ended (the first ran beside them). None of the
-levels is signed off.
+figures (runs S7, U8 and T3, `runs/physical_round5.rst`). The slice and
+the update engine were taken by make from their round-four routed
+databases through the repair stage after routing, with the flow of
+commit d090b70; the top was rebuilt by make from its floorplan with the
+flow of commit aed263d. The RTL is that of commit f72bb03. Each level was
+signed off whole by `signoff run --record`, the top after the
+partitions' runs. The slice is signed off (SIGNOFF PASS); the top passes every check but
+`levels`, which stays open while the update engine's own run is open on
+its IR row.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | met | +28.0 ps | -3.9 ps (1 endpoint, err_sign[23] to the centre stage) | sign-off S6, U7, T2 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | -0.16 ps at FF (1 endpoint, coef_addr[0] input) | +10.9 ps | -16.6 ps at FF (85 endpoints), -1.4 ps at TT (2) | sign-off S6, U7, T2 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +8.1 ps | +28.0 ps | +18.7 ps (err_sign[23] in T2: -3.9 ps) | sign-off S7, U8, T3 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +6.3 ps | +10.9 ps | +0.4 ps at FF (T2: -16.6 ps on 85 endpoints) | sign-off S7, U8, T3 |
 | Throughput | 32 samples a cycle | | | 32 | bench on the RTL of f72bb03 |
 | Latency, port to port | at most 13 cycles | | | 10 | bench on the RTL of f72bb03 |
 | Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | R3, f72bb03 |
-| Standard cells, routed | | 81,371 | 9,089 | 22,517 | S6, U7, T2 |
-| Utilization, routed | 48% | 48.2% | 52.4% | 84.4% (partitions as macros) | S6, U7, T2 |
-| SLVT share, routed | at most 35% | 17.2% | 4.7% | 4.7% | check_vt_share.tcl in make signoff |
+| Standard cells, routed | | 81,387 | 9,089 | 22,991 | S7, U8, T3 |
+| Utilization, routed | 48% | 48.2% (46.6% placed) | 52.4% (48.9% placed) | 84.4% (partitions as macros) | utilization.tcl on S7, U8, T3 |
+| SLVT share, routed | at most 35% | 17.2% | 4.7% | 5.5% | check_vt_share.tcl on S7, U8, T3 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
-| Top port registers around their mean | 30 ps | | | 27.4 ps at SS, flat (1,219 registers) | clock_skew.tcl on the S6, U7, T2 parasitics |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup -5.5 ps (1 endpoint) / +140.3 ps, hold +12.1 / -23.6 ps (296 endpoints) at SS / FF; shift: setup +231.7 / +484.8 ps, hold -173.8 ps (218 endpoints) / -118.2 ps (318) at SS / FF; 562 drivers unannotated | flat_timing.tcl on the S6, U7, T2 parasitics |
-| Clock skew, flat | 100 ps, edge registers 30 ps | | | 79.7 ps flat (run RT: 180.2); edge registers up to 52.5 ps off, 433 of 1,723 over 30 ps | clock_skew.tcl on the S6, U7, T2 parasitics |
-| Clock pin slew at TT | 60 ps | 67.8 ps on 2 of 5,437 pins | pass | pass | sign-off |
-| Slew | 320 ps | 321.6 ps at SS on 2 pins, 13 pins at TT, 22 at FF (359 ps) | pass | pass | sign-off |
-| Static IR drop | 1% partition, 2% top | pass (first rail above the memories now strapped) | 1.82% (0.61% at the specified bank power) | 3.54% VDD, 4.15% VSS at the update engine | sign-off |
+| Top port registers around their mean | 30 ps | | | 25.5 ps at SS, flat (1,219 registers) | clock_skew.tcl on the S7, U8, T3 parasitics |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +8.1 / +183.4 ps, hold +16.6 / -18.9 ps (125 endpoints) at SS / FF; shift: setup +233.3 / +486.2 ps, hold +16.6 / -18.9 ps (12 endpoints) at SS / FF; 0 unannotated drivers with loads | flat_timing.tcl on the S7, U8, T3 parasitics |
+| Clock skew, flat | 100 ps, edge registers 30 ps | | | 81.0 ps flat; edge registers up to 52.2 ps off, 316 of 1,723 over 30 ps (433 in round four) | clock_skew.tcl on the S7, U8, T3 parasitics |
+| Clock pin slew at TT | 60 ps | 57.9 ps | pass | pass | sign-off |
+| Slew | 320 ps | 265.1 ps at FF | pass | pass | sign-off |
+| Static IR drop | 1% partition, 2% top | 0.70% VDD, 0.61% VSS | 1.82% (0.61% at the specified bank power) | 1.38% VDD, 1.89% VSS (T2: 3.54%, 4.15%) | sign-off |
 | DRC and LVS | clean | pass | pass | pass | sign-off |
-| Whole sign-off | SIGNOFF PASS | FAIL: 23 checks pass; electrical fails (slew); slack and clocks open; IR failed only on a pending row that nothing failed under (row removed) | OPEN: 26 checks pass, IR open | FAIL: 26 checks pass; IR fails (now a pending row); slack and levels open | make signoff |
+| Whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | OPEN: 26 checks pass, IR open | OPEN: 28 checks pass; levels open on the update engine's OPEN run | sign-off S7, U8, T3 |
 | ECO revision | 3% of instances | not started | not started | not started | |
 
 ## Status
@@ -65,18 +68,19 @@ Closed:
   of 14 tests in 12 runs, written from the specification. It passes on
   RTL, with 90% line and branch coverage and the mutant bars met at every
   level.
-- Every level routed by make with no router violation and a GDS
-  (runs S6, U7, T2): synthesis, scan-flop replacement, floorplan, power
-  grid, placement with scan stitching, clock trees, routing, a threshold
-  ECO stage and the final database. The top's partitions keep their side
-  pins on M4, so the mirrored slices route clean (291 shorts in run RT).
+- Every level routed by make with no router violation and a GDS:
+  synthesis, scan-flop replacement, floorplan, power grid, placement
+  with scan stitching, clock trees, routing, a repair stage after
+  detailed routing (slew, clock pin slew and hold on extracted
+  parasitics, with incremental routing of the touched nets), a threshold
+  ECO stage and the final database.
+- The slice is signed off: SIGNOFF PASS, 27 checks (run S7).
 - Partition views: one corner a session, extracted with via resistances
   as sign-off extracts and read back, with the measured clock insertion
   beside each view; the top's trees are balanced to it.
-- The top's error bus has planned repeaters from the north pins to the
-  centre stage, each constant pin its own tie cell, and the top's repair
-  targets 160 ps of slew: its routing, electrical and clocks groups
-  pass.
+- The top's supply mesh (M8 and M9 straps of 1.9 um, 4.6 um apart) and
+  its bump feed points, regenerated from the grid; error-bus repeaters at
+  most 80 um apart; one tie cell a constant pin.
 - Scan: chains stitched by location within one clock domain and one
   partition, 42 chains in all, none ending on a synchronizer's first
   stage; a shift simulation pushes a pattern through every chain.
@@ -84,47 +88,40 @@ Closed:
   targets with channel widths, SLVT share, utilization placed and routed,
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, and the ECO count.
-- `make signoff` (`scripts/signoff_all.sh`) ran end to end in one go
-  as far as the own scan shift simulations: it rebuilt nothing that was
-  up to date, ran the three levels' sign-off whole and the own checks,
-  then stopped with a shell syntax error, because its script was edited
-  while it ran. The steps after it (the scan shift check's bad input,
-  flat timing in both modes at SS and FF, its bad input, clock skew and
-  its bad input) were then run by hand with the same commands. The
-  levels were built by make earlier in the same session, so this is not
-  yet a run from a clean checkout.
+- A clean checkout rebuilds the slice bit for bit: its placed, tree and
+  routed databases from `make signoff` in a fresh worktree at commit
+  741f0b5 have the same sha256 as those of the working build.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Top IR: 3.54% VDD and 4.15% VSS against 2%, at the update engine,
-  once its own run's power (17.0 mW on 139 x 26 um) counts. The top's
-  grid and the assumed bump array need more feed over the update engine.
-  The first top run read a pass only because the partitions' runs had not
-  ended and their power was left out.
-- Top: hold -16.6 ps at FF on 85 endpoints and -1.4 ps at TT on 2 (ring
-  node and input port registers), setup -3.9 ps on one error bit. The
-  clock leaves spread from 15 ps at FF after the tree to 37 ps once
-  routed; a hold margin of 50 ps at global route did not converge, and
-  no hold repair follows detailed routing yet.
-- Slice: slew over 320 ps on 2 pins at SS (321.6 ps), 13 at TT and 22 at
-  FF, hold -0.16 ps at FF on one input, and clock pin slew of 67.8 ps at
-  TT on 2 west-edge port registers. A repair after detailed routing with
-  incremental routing, or a slew margin in the partitions' repair, is
-  still to be written.
-- Flat timing, functional mode: setup -5.5 ps at SS on one endpoint,
-  hold +12.1 ps at SS and -23.6 ps at FF on 296 endpoints, where run RT
-  read -247.3, -48.0 and -53.7 ps; the check fails on 562 drivers that no
-  SPEF annotates. Shift mode at SS meets setup (+231.7 ps) and misses
-  hold by 173.8 ps on 218 endpoints (run RT: -140.3 ps), and at FF by
-  118.2 ps on 318 (run RT: -107.0 ps). Flat skew is 79.7 ps at SS (run
-  RT: 180.2 ps) and the top's port registers lie within 27.4 ps of their
-  mean, but 433 of 1,723 partition edge registers are more than 30 ps
-  from the top registers they talk to (worst 52.5 ps, update engine lane
-  3 against slice 3).
-- IR drop: sign-off adds the memory views' clock energy to the locked
-  macro power, so the update engine's banks draw 3.39 mW where the
-  specification gives 0.5 mW (`runs/update_signoff_r3.rst`). The slice's
-  IR now passes.
+- Top: SIGNOFF OPEN with 28 checks passed (run T3); only `levels` is
+  open, on the update engine's run. Hold at FF is met by 0.4 ps.
+- Update engine: IR as before. Sign-off adds the memory views' clock
+  energy to the locked macro power, so the update engine's banks draw
+  3.39 mW where the specification gives 0.5 mW
+  (`runs/update_signoff_r3.rst`); 1.82% VDD against 1%. The top's check
+  `levels` stays open while this run says OPEN.
+- Flat timing at FF misses hold by 18.9 ps at the top's input port
+  registers (ring_in_data and in_data, 125 endpoints in functional mode,
+  12 in shift mode), where the top's own sign-off meets hold. In the flat
+  session the top's SDC takes its port reference from the register
+  nearest the mean arrival of every register, partitions' included (for
+  ring_in_data a slice's ring node register at 314.7 ps, against 368.3
+  ps at the port register). Whether the flat check or the top's budgets
+  should change is not settled. Every other flat figure passes, and the
+  shift-mode hold at SS went from -173.8 ps to +16.6 ps.
+- Clock skew across the hierarchy: 316 of 1,723 partition edge
+  registers lie more than 30 ps from the top registers they talk to
+  (worst 52.2 ps, slice 1's in_data_q[1] against the top's
+  in_data_q[129]); the flat skew (81.0 ps) and the top's port registers
+  (25.5 ps) pass. The partitions' port registers spread over up to 28.8
+  ps around their own mean, so both sides need tighter leaves at the
+  ports.
+- `make signoff` from a clean checkout has not yet ended in one go: the
+  first attempt in a fresh worktree (commit 741f0b5) rebuilt the slice
+  and lost the update engine's routing to a stray stop of another run's
+  processes; the second, which reused the slice, was still running when
+  these figures were written.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - The ECO revision (south error bus, 489 ps east outputs) is not started.
@@ -151,7 +148,7 @@ pytest for the model's tests.
 | `make place-all` | every level from RTL through placement, in `build/` |
 | `make final-all` | every level to routed database and GDS |
 | `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks, outside CI |
-| `make sfe_update-final` | one level to GDS (stages synth, floorplan, pdn, place, cts, route, final) |
+| `make sfe_update-final` | one level to GDS (stages synth, floorplan, pdn, place, cts, route, repair, final) |
 | `python3 -m pytest model` | the reference model's tests |
 
 Each flow stage writes a checkpoint in `build/<level>/` and reruns when the
