@@ -187,8 +187,12 @@ top registers they talk to (worst 52.2 ps; 433 in round four).
   741f0b5) rebuilt the slice bit for bit up to its routed database, but
   its first attempt lost the update engine's routing when a stop aimed at
   this round's own top run also ended the worktree's router. The second
-  attempt, reusing the slice, had not ended when this record was
-  written.
+  attempt, reusing the slice, rebuilt the update engine and the top, ran
+  the three sign-offs whole (slice OPEN on slack, clocks and electrical,
+  update engine OPEN on IR, top OPEN on IR, slack and levels, each under
+  that commit's pending rows) and the own checks through the scan shift
+  simulations, and had not ended its flat timing steps when this record
+  was written.
 * The top's port reference in flat timing (section 3) is not settled.
 * The scan shift simulations (``scripts/scan_shift_sim.sh``) ran again
   on the routed netlists of S7, U8 and T3 and pass: 8 chains of the

@@ -120,8 +120,11 @@ Open (each with its figure in `signoff/pending` or the run records):
 - `make signoff` from a clean checkout has not yet ended in one go: the
   first attempt in a fresh worktree (commit 741f0b5) rebuilt the slice
   and lost the update engine's routing to a stray stop of another run's
-  processes; the second, which reused the slice, was still running when
-  these figures were written.
+  processes. The second, which reused the slice, rebuilt the update
+  engine and the top, ran the three sign-offs whole and the own checks
+  through the scan shift simulations and their bad input, and was in the
+  flat timing steps (the first, functional at SS, failing as that
+  commit's runs did) when this was written.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - The ECO revision (south error bus, 489 ps east outputs) is not started.
