@@ -94,6 +94,11 @@ class sfe_bench;
     return ring_t1 + (edge_no - 1) * 8.0;
   endfunction
 
+  // First clk edge at or after a time
+  function longint unsigned clk_edge_at(realtime t);
+    return longint'($ceil((t - clk_t1) / period_ns)) + 1;
+  endfunction
+
   // ====================================================================
   // Reference model state
   // ====================================================================
@@ -399,10 +404,11 @@ class sfe_bench;
   // Stimulus generators
   // --------------------------------------------------------------------
   typedef enum int { GEN_IDLE, GEN_RANDOM, GEN_QUEUE, GEN_ADAPT } gen_t;
-  typedef enum int { ERR_OFF, ERR_RANDOM, ERR_GAPS, ERR_ADAPT } err_gen_t;
+  typedef enum int { ERR_OFF, ERR_RANDOM, ERR_GAPS, ERR_ADAPT, ERR_WINDOW } err_gen_t;
 
   gen_t     gen      = GEN_IDLE;
   err_gen_t err_gen  = ERR_OFF;
+  longint unsigned err_from, err_to;
   int       valid_permille = 1000;
   logic [512:0] in_queue[$];
 
@@ -515,6 +521,10 @@ class sfe_bench;
         vif.err_valid = 1'b1;
         vif.err_sign  = err_plan_ok[slot] ? err_plan[slot] : {$urandom, $urandom};
         err_plan_ok[slot] = 1'b0;
+      end
+      ERR_WINDOW: begin
+        vif.err_valid = (clk_edges + 1 >= err_from && clk_edges + 1 <= err_to);
+        vif.err_sign  = {$urandom, $urandom};
       end
     endcase
   endtask
@@ -1990,6 +2000,14 @@ class sfe_bench;
     return t_ring(sent_edge[id] + 4 + NODE_DELAY * (node_position(req_of[id].node) + 1));
   endfunction
 
+  // The node's ring side sees an assertion of rst_n within four clk edges
+  // and its synchronizer. A frame that is still at the node 6 beats after
+  // the assertion, and whose last beat came in before the release, held an
+  // access open across the reset.
+  function bit open_across(int id, realtime t_a, realtime t_rel);
+    return node_in(id) + 3 * 8.0 < t_rel && node_in(id) + NODE_DELAY * 8.0 > t_a + 6 * 8.0;
+  endfunction
+
   task test_reset_coef();
     bit [2:0] st;
     bit [31:0] d;
@@ -2089,6 +2107,7 @@ class sfe_bench;
       realtime t_served;
       bit [31:0] expect_d = dflt;
       bit allowed = 1'b0;
+      realtime t_a;
       for (int i = 0; i < 3; i++) begin
         v[i] = pulse_value(node, i, half_beats);
         ring_post(OP_WRITE, node, addr, v[i], ids[i], 0, longint'(ring_edges) + 2);
@@ -2097,6 +2116,7 @@ class sfe_bench;
       while (longint'(ring_edges) < sent_edge[ids[0]] + half_beats / 2) @(posedge vif.ring_clk);
       if (half_beats % 2) @(negedge vif.ring_clk);
       assert_rst();
+      t_a = $realtime;
       wait_cycles($urandom_range(4, 1));
       release_rst();
       t_served = t_clk(e0 + 4) + 10 * 8.0;
@@ -2104,6 +2124,9 @@ class sfe_bench;
         ring_wait(ids[i], st_w[i], d);
         if (st_w[i] != ST_DONE && st_w[i] != ST_REFUSED)
           fail($sformatf("back-to-back write %0d to node %0d across rst_n returned %s", i, node, status_name(st_w[i])));
+        if (open_across(ids[i], t_a, t_clk(e0)) && st_w[i] != ST_REFUSED)
+          fail($sformatf("write %0d to node %0d open across a short rst_n pulse (in %0.1f ns before the assertion) returned %s",
+                         i, node, t_a - node_in(ids[i]), status_name(st_w[i])));
         if (i > 0 && st_w[i - 1] == ST_DONE && st_w[i] != ST_REFUSED)
           fail($sformatf("write to node %0d four beats behind a served one returned %s", node, status_name(st_w[i])));
         if (st_w[i] == ST_DONE && node_in(ids[i]) > t_served) expect_d = v[i];
@@ -2180,6 +2203,8 @@ class sfe_bench;
           fail($sformatf("write to node %0d finished before rst_n returned %s", reset_nodes[n], status_name(st_w[n])));
         if (node_in(id) > t_a + 3 * 8.0 && node_out(id) < t_rel && st_w[n] != ST_REFUSED)
           fail($sformatf("write to node %0d inside rst_n returned %s", reset_nodes[n], status_name(st_w[n])));
+        if (open_across(id, t_a, t_rel) && st_w[n] != ST_REFUSED)
+          fail($sformatf("write to node %0d open across rst_n returned %s", reset_nodes[n], status_name(st_w[n])));
         if (node_in(id) > t_served && st_w[n] != ST_DONE)
           fail($sformatf("write to node %0d after rst_n returned %s", reset_nodes[n], status_name(st_w[n])));
       end
@@ -2423,6 +2448,10 @@ class sfe_bench;
       rd(slice_node(k), A_CAPTURE, st, d);
       if (st != ST_REFUSED) fail($sformatf("capture read after the release returned %s", status_name(st)));
     end
+
+    // Error words only within the hold-off of a release
+    holdoff_release(0);
+    holdoff_release(3);
     wait_cycles(100);
   endtask
 
@@ -2874,6 +2903,14 @@ class sfe_bench;
     wait_quiet();
     wait_cycles(200);
     for (int k = 0; k < 4; k++) restart_new_taps(k);
+
+    // Accumulators after the hold-off of a start, lane disabled
+    for (int k = 0; k < 4; k += 3) begin
+      cfg_wr(N_UPD, A_LANE_CTRL + 16'(k), 32'hF0);
+      holdoff_start(k);
+      cfg_wr(N_UPD, A_LANE_CTRL + 16'(k), 32'hF1);
+    end
+    wait_cycles(200);
   endtask
 
   // ====================================================================
@@ -3269,6 +3306,9 @@ class sfe_bench;
     bit [31:0] d;
     int id_stop, id_gate;
     int ids_a[4], ids_b[4];
+    int ids_side[4];
+    int lead[4];
+    longint stop_at;
     for (int k = 0; k < 4; k++) if (slices[k]) mask[stop_bit(k)] = 1'b1;
 
     wait_cycles($urandom_range(300, 0));
@@ -3278,11 +3318,38 @@ class sfe_bench;
         set_settle(k, SETTLE_TO_ZERO);
         random_stops[k]++;
       end
-    ring_post(OP_WRITE, N_TOP, A_STOP, 32'(mask), id_stop, 8);
+
+    // A DISTANCE write to each stopped slice reaches its node 0 to 5 beats
+    // after the STOP write reaches the top, at another beat at each stop, so
+    // some of them arrive as the node stops taking accesses. Each must be
+    // either performed or refused.
+    stop_at = longint'(ring_edges) + 4 + NODE_DELAY * 5;
+    for (int k = 3; k >= 0; k--)
+      if (slices[k]) begin
+        lead[k] = NODE_DELAY * node_position(slice_node(k)) - random_stops[k] % 6;
+        ring_post(OP_WRITE, slice_node(k), A_DISTANCE, fresh_value(slice_node(k), A_DISTANCE, 32'(m_dist[k])),
+                  ids_side[k], 8, stop_at - longint'(lead[k]));
+      end
+    ring_post(OP_WRITE, N_TOP, A_STOP, 32'(mask), id_stop, 8, stop_at);
     ring_post(OP_READ, N_TOP, A_GATE_STATUS, 0, id_gate, 12);
-    for (int k = 0; k < 4; k++) if (slices[k]) post(OP_READ, N_UPD, A_LANE_STATUS + 16'(k), 0, 12);
+    for (int k = 0; k < 4; k++)
+      if (slices[k]) begin
+        int id;
+        ring_post(OP_READ, N_UPD, A_LANE_STATUS + 16'(k), 0, id, 12, stop_at + 4);
+        posted.push_back(id);
+      end
     ring_wait(id_stop, st, d);
     if (st != ST_DONE) fail($sformatf("STOP write of slices %b returned %s", slices, status_name(st)));
+    if (sent_edge[id_stop] != stop_at) fail("bench error: STOP write is not at its beat");
+    for (int k = 0; k < 4; k++)
+      if (slices[k]) begin
+        ring_wait(ids_side[k], st, d);
+        if (sent_edge[ids_side[k]] != stop_at - longint'(lead[k])) fail("bench error: DISTANCE write is not at its beat");
+        if (st != ST_DONE && st != ST_REFUSED)
+          fail($sformatf("DISTANCE write to slice %0d at its stop returned %s", k, status_name(st)));
+        if (verbose) note($sformatf("DISTANCE write to slice %0d %0d beats ahead of STOP: %s", k,
+                                    stop_at - sent_edge[ids_side[k]], status_name(st)));
+      end
     ring_wait(id_gate, st, d);
     if (st != ST_DONE || d != {11'b0, mask, 11'b0, mask})
       poll_gate_status({11'b0, mask, 11'b0, mask}, $sformatf("slices %b stopped", slices), mask);
@@ -3318,6 +3385,7 @@ class sfe_bench;
     ring_wait(id_stop, st, d);
     if (st != ST_DONE) fail($sformatf("STOP write for the start of slices %b returned %s", slices, status_name(st)));
     poll_gate_status(32'h0, $sformatf("slices %b started", slices), mask);
+    for (int k = 0; k < 4; k++) if (slices[k]) post(OP_READ, slice_node(k), A_DISTANCE, 0, 12);
     for (int k = 0; k < 4; k++)
       if (slices[k]) begin
         bit [2:0] st_b;
@@ -3333,6 +3401,19 @@ class sfe_bench;
           fail($sformatf("lane %0d LANE_STATUS %h then %h, %0d beats apart, after the start of slice %0d", k, a, b,
                          sent_edge[ids_b[k]] - sent_edge[ids_a[k]], k));
       end
+
+    // The write at the stop left DISTANCE as its status says
+    collect_posted(values);
+    begin
+      int n = 0;
+      for (int k = 0; k < 4; k++)
+        if (slices[k]) begin
+          if (values[n] != 32'(m_dist[k]))
+            fail($sformatf("slice %0d DISTANCE reads %0d after its start, the write at the stop returned %s for %0d",
+                           k, values[n], status_name(rsp_st[ids_side[k]]), req_of[ids_side[k]].data));
+          n++;
+        end
+    end
   endtask
 
   task test_stop_random();
@@ -3417,6 +3498,96 @@ class sfe_bench;
         if (tap != want) fail($sformatf("slice %0d TAP[%0d] reads %h, model %h", k, t, tap, want));
       end
     wait_cycles(200);
+  endtask
+
+  // ====================================================================
+  // Hold-off checks of the capture and restart_held runs
+  // ====================================================================
+  task read_corr(int k, output bit [31:0] values[$]);
+    for (int t = 0; t < TAPS; t++) post(OP_READ, slice_node(k), A_CORR + 16'(t), 0, 12);
+    collect_posted(values);
+  endtask
+
+  // Release of a capture with adapt 1. The write cannot act before the
+  // frame's last beat reaches the node, so the hold-off ends no earlier than
+  // 128 cycles after that beat. Error words stop 10 cycles later, too few to
+  // reach the 16th, and none of them may reach an accumulator.
+  task holdoff_release(int k);
+    int id;
+    bit [2:0] st;
+    bit [31:0] d;
+    bit [31:0] values[$];
+    longint unsigned w0;
+
+    cfg_wr(slice_node(k), A_CONTROL, 32'h2);
+    wait_cycles(100);
+    ring_post(OP_WRITE, slice_node(k), A_CONTROL, 32'h1, id, 8);
+    while (!sent_edge.exists(id)) @(posedge vif.clk);
+    w0 = clk_edge_at(node_in(id) + 3 * 8.0);
+    err_from = w0 + 16;
+    err_to   = w0 + HISTORY + 10;
+    err_gen  = ERR_WINDOW;
+    ring_wait(id, st, d);
+    if (st != ST_DONE) fail($sformatf("release write to slice %0d returned %s", k, status_name(st)));
+    while (clk_edges < err_to + 100) @(posedge vif.clk);
+    err_gen = ERR_OFF;
+
+    read_corr(k, values);
+    foreach (values[t])
+      if (values[t] != 0)
+        fail($sformatf("slice %0d CORR[%0d] reads %h, every error word fell within 128 cycles of the release", k, t,
+                       values[t]));
+    expect_rd(slice_node(k), A_STATUS, 32'h2, "STATUS after fewer than 16 error words past the hold-off");
+    cfg_wr(slice_node(k), A_CONTROL, 32'h0);
+  endtask
+
+  // Start of a slice while the update engine is stopped, so no lane read
+  // clears its accumulators. The hold-off of the start must end by
+  // clearing them.
+  task holdoff_start(int k);
+    bit [4:0] mask = 5'(1 << stop_bit(k));
+    bit [31:0] values[$];
+    int nonzero = 0;
+
+    cfg_wr(slice_node(k), A_CONTROL, 32'h1);
+    err_gen = ERR_RANDOM;
+    wait_cycles(400);
+    err_gen = ERR_OFF;
+    wait_cycles(20);
+    read_corr(k, values);
+    foreach (values[t]) if (values[t] != 0) nonzero++;
+    if (nonzero == 0) fail($sformatf("bench error: slice %0d accumulated nothing before its stop", k));
+
+    // Update engine, then the slice
+    cfg_wr(N_TOP, A_STOP, 32'h4);
+    poll_gate_status(32'h0000_0004, "update engine stopped", 5'h00);
+    set_settle(k, SETTLE_TO_ZERO);
+    cfg_wr(N_TOP, A_STOP, 32'h4 | 32'(mask));
+    poll_gate_status({11'b0, mask, 11'b0, mask | 5'h4}, $sformatf("slice %0d and update engine stopped", k), mask);
+    zero_out[k] = 1'b1;
+    set_settle(k, SETTLE_NONE);
+    wait_cycles(200);
+
+    // Slice started and held, accumulators cleared at the end of its hold-off
+    cfg_wr(N_TOP, A_STOP, 32'h4);
+    poll_gate_status({11'b0, mask, 16'h0004}, $sformatf("slice %0d started, update engine stopped", k), mask);
+    wait_cycles(300);
+    read_corr(k, values);
+    foreach (values[t])
+      if (values[t] != 0)
+        fail($sformatf("slice %0d CORR[%0d] reads %h after the hold-off of its start, with no error words since the stop",
+                       k, t, values[t]));
+    expect_rd(slice_node(k), A_STATUS, 32'h2, "STATUS after the hold-off of a start");
+
+    // Update engine started, slice released
+    zero_out[k] = 1'b0;
+    rewrite_lane(k);
+    set_settle(k, SETTLE_FROM_ZERO);
+    cfg_wr(N_TOP, A_STOP, 32'h0);
+    poll_gate_status(32'h0, $sformatf("update engine started, slice %0d released", k), mask);
+    if (!settle_model_seen[k]) fail($sformatf("slice %0d output never took up the model after its hold", k));
+    set_settle(k, SETTLE_NONE);
+    cfg_wr(slice_node(k), A_CONTROL, 32'h0);
   endtask
 
   // ====================================================================
