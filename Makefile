@@ -39,13 +39,13 @@ PLACE       := $(SESSION) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 ABSTRACT    := $(SESSION) flow/abstract.tcl flow/extract.tcl
 IMAGE       := flow/image.tcl
 CTS         := $(SESSION) flow/corners.tcl flow/cts.tcl
-CTS_sfe_top := flow/clock_trunk.tcl
+CTS_sfe_top := flow/clock_trunk.tcl flow/clock_branches.tcl
 
 # The flow reads the functional SDC, and at the top a file that adds
 # bounds of its own to it.
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
 ROUTE       := $(SESSION) flow/corners.tcl flow/route.tcl
-REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/extract.tcl flow/extract_spef.tcl
+REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/clock_branches.tcl flow/extract.tcl flow/extract_spef.tcl
 ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_spef.tcl
 FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py flow/extract.tcl flow/extract_spef.tcl
 

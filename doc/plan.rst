@@ -349,8 +349,15 @@ drawn by script instead, the same way for both clocks, as described below.
   database, one corner a session, as the mean arrival at its registers with
   the top's clock buffer driving its pin.
   Buffers after the root, and on each chain, are added until every
-  partition's registers meet the mean of the top's within half a buffer
-  delay.
+  partition's registers meet the mean of the top's at both the slow and
+  the fast corner.
+- A chain is padded with a mix of two delay elements, LVT ``BUFx2`` and
+  SLVT ``BUFx12f``. The first is 1.8 times slower at SS than at FF, the
+  second 1.5 times, as is the top's repeated trunk. Chains of ``BUFx2``
+  alone met the top's mean at SS and reached slice 1 and the update
+  engine 52 ps early at FF. The mix is chosen on placement estimates
+  when the tree is drawn, and again after detailed routing on the
+  extracted top, where a chain that has become early gets more delay.
 
 8 Floorplan
 ===========

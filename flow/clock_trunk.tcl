@@ -14,7 +14,6 @@
 
 set trunk_cell   BUFx12f_ASAP7_75t_$primary_tag
 set leaf_cell    BUFx6f_ASAP7_75t_$primary_tag
-set delay_cell   BUFx2_ASAP7_75t_$primary_tag
 set trunk_bands  16
 set segment_max  50.0
 set leaf_size    14
@@ -23,31 +22,7 @@ set inner_reach  15.0
 # ----------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------
-proc trunk_master {name} {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "clock_trunk.tcl: no master $name"
-    }
-    return $master
-}
-
-proc trunk_net {name} {
-    set net [odb::dbNet_create [block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# A buffer at (x, y) um from in_net, driving a new net of its own name.
-proc trunk_buffer {name cell x y in_net} {
-    set inst [odb::dbInst_create [block] [trunk_master $cell] $name]
-    $inst setLocation [to_dbu $x] [to_dbu $y]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $in_net
-    set out [trunk_net ${name}_net]
-    [$inst findITerm Y] connect $out
-    lappend ::trunk_cells $inst
-    return $out
-}
+source $flow_dir/clock_branches.tcl
 
 # Repeaters every segment_max um or less along a path of points
 # {x y ...} that runs in the channels, then a node buffer at its end.
@@ -98,66 +73,6 @@ proc trunk_split {name x y0 y1 in_net depth} {
         lappend taps {*}[trunk_split ${name}$half $x $low $high $net [expr {$depth - 1}]]
     }
     return $taps
-}
-
-proc iterm_location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                 [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Early and late mean arrival of a clock at a pin, per corner, in ps.
-proc clock_pin_arrival {clock pin_name} {
-    set pin [get_pins $pin_name]
-    set vertex [lindex [$pin vertices] 0]
-    set found [::clock_arrival::at_vertex $vertex rise 1]
-    if {![dict exists $found $clock]} {
-        error "clock_trunk.tcl: no $clock arrival at $pin_name"
-    }
-    return [dict map {corner time} [dict get $found $clock] { expr {$time * 1e12} }]
-}
-
-# Insertion delay of a partition, measured on its routed registers by
-# flow/abstract.tcl with the top's clock buffer driving its pin, in ps:
-# the mean arrival at its registers, which is what the skew budgets
-# count from.
-proc partition_insertion {part pin corner} {
-    set path $::build_dir/$part/abstract/${part}_$corner.insertion
-    set file [open [require_file $path]]
-    set lines [split [read $file] "\n"]
-    close $file
-    foreach line $lines {
-        if {[string match "#*" $line] || [string trim $line] eq ""} {
-            continue
-        }
-        if {[llength $line] != 5} {
-            error "clock_trunk.tcl: unparsed line in $path: $line"
-        }
-        if {[lindex $line 0] eq $pin} {
-            return [lindex $line 1]
-        }
-    }
-    error "clock_trunk.tcl: no $pin in $path"
-}
-
-# Mean arrival of a clock at the top's registers, per corner, in ps.
-proc top_mean {clock} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    return [dict map {corner time} $means { expr {$time * 1e12} }]
-}
-
-# Lateness of each partition's registers against the top's mean, at the
-# slow corner, in ps. A branch is {chain_iterm partition pin}.
-proc partition_offsets {clock branches} {
-    set mean [dict get [top_mean $clock] slow]
-    set offsets {}
-    foreach branch $branches {
-        lassign $branch iterm part pin
-        set master [[$part getMaster] getName]
-        set arrival [dict get [clock_pin_arrival $clock [$part getName]/$pin] slow]
-        lappend offsets [expr {$arrival + [partition_insertion $master $pin slow] - $mean}]
-    }
-    return $offsets
 }
 
 # Moves the loads of a net behind count buffers at (x, y).
@@ -354,46 +269,29 @@ proc draw_clock_tree {clock} {
 
     # A partition still late with its chain from the root delays the
     # trunk by buffers after the root, and the others then get delay of
-    # their own beside the branch's end.
+    # their own beside the branch's end. Two rounds take out what the
+    # first estimate of a stage missed.
     set offsets [partition_offsets $clock $branches]
-    set latest [tcl::mathfunc::max {*}$offsets]
+    set latest 0.0
+    foreach offset $offsets {
+        set latest [expr {max($latest, [dict get $offset slow],
+            [dict get $offset fast] * $::stage_ps / $::stage_fast_ps)}]
+    }
     if {$latest > $::stage_ps / 2} {
         set count [expr {int(round($latest / $::stage_ps))}]
         insert_delay ${clock}_trunk_delay $::trunk_cell $trunk_net $count $mid_x $root_y
         legalize_tree
         set offsets [partition_offsets $clock $branches]
     }
-    # Branch delay goes ahead of the branch's last buffer, which keeps
-    # driving the gate or the partition pin. Two passes take out what
-    # the first estimate of a stage missed.
-    for {set pass 0} {$pass < 2} {incr pass} {
-        foreach branch $branches offset $offsets {
-            set count [expr {int(round(-$offset / $::stage_ps))}]
-            if {$count <= 0} {
-                continue
-            }
-            set iterm [lindex $branch 0]
-            set last [[$iterm getNet] getFirstOutput]
-            if {$last eq "NULL"} {
-                error "clock_trunk.tcl: branch of [[$iterm getInst] getName] has no driver"
-            }
-            set input [[$last getInst] findITerm A]
-            set net [$input getNet]
-            $input disconnect
-            lassign [iterm_location $input] x y
-            set base ${clock}_delay_[string map {. _} [[$iterm getInst] getName]]_$pass
-            for {set i 0} {$i < $count} {incr i} {
-                set net [trunk_buffer ${base}_$i $::delay_cell $x $y $net]
-            }
-            $input connect $net
-        }
+    puts "clock_trunk: $clock offsets before padding (ps) [format_offsets $offsets]"
+    for {set round 0} {$round < 2} {incr round} {
+        pad_branches $clock $branches $offsets $round
         legalize_tree
         set offsets [partition_offsets $clock $branches]
     }
 
-    set offsets [partition_offsets $clock $branches]
     puts "clock_trunk: $clock, $leaf_count leaves, [llength $taps] taps"
-    puts "clock_trunk: $clock partition offsets (ps) [lmap o $offsets {format %.1f $o}]"
+    puts "clock_trunk: $clock partition offsets (ps) [format_offsets $offsets]"
     return $offsets
 }
 
@@ -402,6 +300,7 @@ proc draw_clock_tree {clock} {
 # ----------------------------------------------------------------------
 set ::trunk_cells {}
 set stage_ps 18.0
+set stage_fast_ps 11.0
 foreach clock {clk ring_clk} {
     dict set trunk_offsets $clock [draw_clock_tree $clock]
 }

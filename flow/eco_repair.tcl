@@ -172,14 +172,35 @@ foreach pin [clock_pins_over $slew_target] {
 }
 
 # ----------------------------------------------------------------------
+# Partition clock branches
+# ----------------------------------------------------------------------
+# The top's branches were timed on estimated wires, and the routed
+# trunk came out slower than its estimate. A branch whose partition is
+# now early at either corner gets more delay ahead of its last buffer.
+set branch_offsets {}
+if {$level eq "sfe_top"} {
+    source $flow_dir/clock_branches.tcl
+    foreach clock {clk ring_clk} {
+        set branches [partition_branches $clock]
+        set offsets [partition_offsets $clock $branches]
+        lappend branch_offsets $clock [format_offsets $offsets]
+        pad_branches $clock $branches $offsets repair
+    }
+}
+
+# ----------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------
 # The hold buffers are freed for this repair only, as at global route.
+# The top keeps 12 ps, because flat timing takes its input ports'
+# reference from the mean of every register, partitions' included,
+# which can lie a few picoseconds before the top's own.
 set hold_cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_$primary_tag]
 if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 10
+set hold_margin [env_or ECO_HOLD_MARGIN [expr {$level eq "sfe_top" ? 12 : 5}]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 if {[llength $hold_cells] > 0} {
     set_dont_use $hold_cells
 }
@@ -296,6 +317,9 @@ puts $report [format "%-34s %14d" "Cells resized" $resized]
 puts $report [format "%-34s %14d" "Cells moved by legalisation" $moved]
 puts $report [format "%-34s %14d" "Cells removed" $removed]
 puts $report [format "%-34s %14d" "Clock leaf buffers upsized" [llength $leaves_upsized]]
+foreach {clock offsets} $branch_offsets {
+    puts $report [format "%-34s %s" "Branch offsets before, $clock" [join $offsets ", "]]
+}
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]

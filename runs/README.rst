@@ -17,7 +17,8 @@ E2 to T2 used the RTL of commit f72bb03 and the flow of the commits named
 in physical_round4.rst; E2 and E3 ran the top's stages by hand on
 placement- and tree-stage views of the slice, and are no sign-off
 figures. Runs S7, U8 and T3 used the same RTL and the flow of the
-commits named in physical_round5.rst. The record of each run is named in
+commits named in physical_round5.rst, and run T4 the flow of the commit
+that added physical_round6.rst. The record of each run is named in
 the last column.
 
 .. list-table::
@@ -384,3 +385,13 @@ the last column.
      - pass
      - 22,991 cells, 84.4%; 28 checks pass, levels open; IR 1.89%
      - physical_round5.rst
+   * - T4
+     - sfe_top
+     - whole sign-off
+     - +40.1
+     - 0
+     - +8.1
+     - none
+     - pass
+     - 22,853 cells, 84.4%; 28 checks pass, levels open; IR 1.90%
+     - physical_round6.rst

@@ -14,18 +14,19 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T3">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T4">
 
-*The top level routed with its five partitions, north at the top (run T3).*
+*The top level routed with its five partitions, north at the top (run T4).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures (runs S7, U8 and T3, `runs/physical_round5.rst`). The slice and
-the update engine were taken by make from their round-four routed
-databases through the repair stage after routing, with the flow of
-commit d090b70; the top was rebuilt by make from its floorplan with the
-flow of commit aed263d. The RTL is that of commit f72bb03. Each level was
+figures (runs S7, U8 and T4, `runs/physical_round5.rst` and
+`runs/physical_round6.rst`). The slice and the update engine were taken
+by make from their round-four routed databases through the repair stage
+after routing, with the flow of commit d090b70; the top was rebuilt by
+make from its tree stage with the flow of the commit that added
+`runs/physical_round6.rst`. The RTL is that of commit f72bb03. Each level was
 signed off whole by `signoff run --record`, the top after the
 partitions' runs. The slice is signed off (SIGNOFF PASS); the top passes every check but
 `levels`, which stays open while the update engine's own run is open on
@@ -33,24 +34,24 @@ its IR row.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +8.1 ps | +28.0 ps | +18.7 ps (err_sign[23] in T2: -3.9 ps) | sign-off S7, U8, T3 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +6.3 ps | +10.9 ps | +0.4 ps at FF (T2: -16.6 ps on 85 endpoints) | sign-off S7, U8, T3 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +8.1 ps | +28.0 ps | +40.1 ps (T3: +18.7 ps) | sign-off S7, U8, T4 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +6.3 ps | +10.9 ps | +8.1 ps at FF (T3: +0.4 ps) | sign-off S7, U8, T4 |
 | Throughput | 32 samples a cycle | | | 32 | bench on the RTL of f72bb03 |
 | Latency, port to port | at most 13 cycles | | | 10 | bench on the RTL of f72bb03 |
 | Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | R3, f72bb03 |
-| Standard cells, routed | | 81,387 | 9,089 | 22,991 | S7, U8, T3 |
-| Utilization, routed | 48% | 48.2% (46.6% placed) | 52.4% (48.9% placed) | 84.4% (partitions as macros) | utilization.tcl on S7, U8, T3 |
+| Standard cells, routed | | 81,387 | 9,089 | 22,853 | S7, U8, T4 |
+| Utilization, routed | 48% | 48.2% (46.6% placed) | 52.4% (48.9% placed) | 84.4% (partitions as macros) | utilization.tcl on S7, U8, T3 (T4: 84.4% in its final report) |
 | SLVT share, routed | at most 35% | 17.2% | 4.7% | 5.5% | check_vt_share.tcl on S7, U8, T3 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
-| Top port registers around their mean | 30 ps | | | 25.5 ps at SS, flat (1,219 registers) | clock_skew.tcl on the S7, U8, T3 parasitics |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +8.1 / +183.4 ps, hold +16.6 / -18.9 ps (125 endpoints) at SS / FF; shift: setup +233.3 / +486.2 ps, hold +16.6 / -18.9 ps (12 endpoints) at SS / FF; 0 unannotated drivers with loads | flat_timing.tcl on the S7, U8, T3 parasitics |
-| Clock skew, flat | 100 ps, edge registers 30 ps | | | 81.0 ps flat; edge registers up to 52.2 ps off, 316 of 1,723 over 30 ps (433 in round four) | clock_skew.tcl on the S7, U8, T3 parasitics |
+| Top port registers around their mean | 30 ps | | | 25.1 ps at SS, 17.4 ps at FF, flat (1,219 registers) | clock_skew.tcl on the S7, U8, T4 parasitics |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +8.1 / +187.3 ps, hold +27.0 / +4.0 ps at SS / FF; shift: setup +238.0 / +488.5 ps, hold +33.6 / +6.3 ps at SS / FF; 0 unannotated drivers with loads | flat_timing.tcl on the S7, U8, T4 parasitics |
+| Clock skew, flat | 100 ps, edge registers 30 ps | | | 54.0 ps at SS, 57.4 ps at FF; edge registers up to 31.8 ps off at SS (10 of 1,723 over 30 ps) and 33.7 ps at FF (31 over); T3: 316 and 733 over | clock_skew.tcl on the S7, U8, T4 parasitics |
 | Clock pin slew at TT | 60 ps | 57.9 ps | pass | pass | sign-off |
 | Slew | 320 ps | 265.1 ps at FF | pass | pass | sign-off |
-| Static IR drop | 1% partition, 2% top | 0.70% VDD, 0.61% VSS | 1.82% (0.61% at the specified bank power) | 1.38% VDD, 1.89% VSS (T2: 3.54%, 4.15%) | sign-off |
+| Static IR drop | 1% partition, 2% top | 0.70% VDD, 0.61% VSS | 1.82% (0.61% at the specified bank power) | 1.38% VDD, 1.90% VSS | sign-off S7, U8, T4 |
 | DRC and LVS | clean | pass | pass | pass | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | OPEN: 26 checks pass, IR open | OPEN: 28 checks pass; levels open on the update engine's OPEN run | sign-off S7, U8, T3 |
+| Whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | OPEN: 26 checks pass, IR open | OPEN: 28 checks pass; levels open on the update engine's OPEN run | sign-off S7, U8, T4 |
 | ECO revision | 3% of instances | not started | not started | not started | |
 
 ## Status
@@ -88,35 +89,32 @@ Closed:
   targets with channel widths, SLVT share, utilization placed and routed,
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, and the ECO count.
+- The top's partition clock branches meet the top's mean at both
+  corners, padded with a mix of two delay cells when the tree is drawn
+  and again after routing. Flat timing passes at SS and FF in both
+  modes, and flat skew fell from 81.0 to 54.0 ps at SS (run T4,
+  `runs/physical_round6.rst`).
 - A clean checkout rebuilds the slice bit for bit: its placed, tree and
   routed databases from `make signoff` in a fresh worktree at commit
   741f0b5 have the same sha256 as those of the working build.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Top: SIGNOFF OPEN with 28 checks passed (run T3); only `levels` is
-  open, on the update engine's run. Hold at FF is met by 0.4 ps.
+- Top: SIGNOFF OPEN with 28 checks passed (run T4); only `levels` is
+  open, on the update engine's run.
 - Update engine: IR as before. Sign-off adds the memory views' clock
   energy to the locked macro power, so the update engine's banks draw
   3.39 mW where the specification gives 0.5 mW
   (`runs/update_signoff_r3.rst`); 1.82% VDD against 1%. The top's check
   `levels` stays open while this run says OPEN.
-- Flat timing at FF misses hold by 18.9 ps at the top's input port
-  registers (ring_in_data and in_data, 125 endpoints in functional mode,
-  12 in shift mode), where the top's own sign-off meets hold. In the flat
-  session the top's SDC takes its port reference from the register
-  nearest the mean arrival of every register, partitions' included (for
-  ring_in_data a slice's ring node register at 314.7 ps, against 368.3
-  ps at the port register). Whether the flat check or the top's budgets
-  should change is not settled. Every other flat figure passes, and the
-  shift-mode hold at SS went from -173.8 ps to +16.6 ps.
-- Clock skew across the hierarchy: 316 of 1,723 partition edge
-  registers lie more than 30 ps from the top registers they talk to
-  (worst 52.2 ps, slice 1's in_data_q[1] against the top's
-  in_data_q[129]); the flat skew (81.0 ps) and the top's port registers
-  (25.5 ps) pass. The partitions' port registers spread over up to 28.8
-  ps around their own mean, so both sides need tighter leaves at the
-  ports.
+- Clock skew across the hierarchy: 10 of 1,723 partition edge registers
+  at SS (worst 31.8 ps) and 31 at FF (worst 33.7 ps) lie more than 30 ps
+  from the top registers they talk to. They are each slice's
+  `in_data_q` registers on the leaf that also clocks a history memory,
+  about 25 ps after the slice's mean. A leaf of their own for the
+  memories' clock pins needs a new route of the slice and the top
+  (`runs/physical_round6.rst`). Flat skew (54.0 and 57.4 ps) and the
+  top's port registers pass.
 - `make signoff` from a clean checkout has not yet ended in one go: the
   first attempt in a fresh worktree (commit 741f0b5) rebuilt the slice
   and lost the update engine's routing to a stray stop of another run's
@@ -131,10 +129,11 @@ Open (each with its figure in `signoff/pending` or the run records):
   The base layout holds its provisions: the error-sign centre stage beside
   the update engine, 65 free south pin slots and 192 spare buffers with
   tied inputs in the east channel's south half.
-- Two surviving mutants of the top's draw (the stop sequencer's busy bit,
-  and a ring node grant that the clk side never takes) have no test at
-  the ports (`runs/bench.rst`); one of the update engine's draw (a parked
-  flag during a pair) survives too.
+- Eight survivors of the mutation draws (two at the top, four in the
+  update engine, two in the slice) change nothing at the ports within
+  the specified timing, by reading of the RTL against the
+  specification; `tb/README.rst` gives the reason for each. Three more
+  are now caught by new checks in the testbench.
 
 ## Build and test
 
