@@ -18,7 +18,8 @@ in physical_round4.rst; E2 and E3 ran the top's stages by hand on
 placement- and tree-stage views of the slice, and are no sign-off
 figures. Runs S7, U8 and T3 used the same RTL and the flow of the
 commits named in physical_round5.rst, and run T4 the flow of the commit
-that added physical_round6.rst. The record of each run is named in
+that added physical_round6.rst; S8t is a scratch run of the slice's tree
+stage with a change that no commit holds yet. The record of each run is named in
 the last column.
 
 .. list-table::
@@ -394,4 +395,14 @@ the last column.
      - none
      - pass
      - 22,853 cells, 84.4%; 28 checks pass, levels open; IR 1.90%
+     - physical_round6.rst
+   * - S8t
+     - sfe_slice
+     - tree (scratch)
+     - -11.2
+     - -57.1
+     - +10.2
+     - --
+     - --
+     - 80,917 cells, 47.9%; memories on leaves of their own, clk skew 32.9 ps
      - physical_round6.rst

@@ -116,6 +116,26 @@ after the slice's mean. Moving the memories' clock pins to a leaf of
 their own is a change of the slice's tree stage, which needs a new
 route of the slice and the top, and was not made in this round.
 
+It was tried at the tree stage alone, in a scratch build of the slice
+from its placed database: each memory got a ``BUFx12f`` of its own, fed
+by the net that feeds the nearest register leaf, in place of joining
+that leaf. The tree stage then read (run S8t, tree stage only, not
+routed):
+
+==============================  ==============  ==============
+Item                            S7 tree stage   S8t
+==============================  ==============  ==============
+clk skew, SS                    48.7 ps         32.9 ps
+clk latest register, SS         286.2 ps        270.3 ps
+clk skew, FF                    32.3 ps         19.9 ps
+Setup WNS after repair, SS      -11.2 ps        -11.2 ps
+Hold WNS after repair, FF       +10.2 ps        +10.2 ps
+==============================  ==============  ==============
+
+The mean arrival did not move (252.7 ps at SS), so the top's balance
+holds. The change goes into the next round, with a new route of the
+slice and the top.
+
 4 Sign-off
 ==========
 
