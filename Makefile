@@ -280,3 +280,104 @@ signoff:
 .PHONY: power-sources
 power-sources: $(BUILD)/sfe_top/3_pdn.odb $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/3_pdn.odb)
 	$(OPENROAD) scripts/power_sources.tcl
+
+# ======================================================================
+# Late change: error bus to the south edge
+# ======================================================================
+# ECO scripts on the routed databases of the base. Every output lies
+# under $(BUILD)/eco/LEVEL, and the partitions' copies there, views
+# included, stand in for the base's when the ECO top is built. The base
+# databases are read as they stand: they are hashed into the stamps but
+# are no prerequisites, so no ECO target ever rebuilds the base.
+ECO_DIR           := $(BUILD)/eco
+ECO_ROUTE_THREADS ?= 4
+ECO_SDC           := eco/sfe_top.func.sdc
+ECO_FLOW_SDC      := eco/sfe_top.flow.sdc
+ECO_TOP_VIEWS     := $(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/6_final.gds)
+
+# $(1) base files hashed beside the prerequisites
+define eco_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(sort $(filter-out FORCE,$^) $(1)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+base_views = $(BUILD)/$(1)/abstract/$(1).lef \
+	$(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib \
+		$(BUILD)/$(1)/abstract/$(1)_$(corner).insertion)
+
+# $(1) partition
+define eco_partition_rules
+
+$(ECO_DIR)/$(1)/6_final.sha256: $(SESSION) eco/partition.tcl eco/$(1).tcl FORCE
+	$$(call eco_stamp,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds $(call base_views,$(1)))
+
+$(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.def $(ECO_DIR)/$(1)/6_final.v \
+		$(ECO_DIR)/$(1)/6_final.gds &: $(ECO_DIR)/$(1)/6_final.sha256
+	$$(call run_stage,eco/$(1),6_final,LEVEL=$(1) OUT=$(ECO_DIR)/$(1) \
+		IN=$(BUILD)/$(1)/6_final.odb $(OPENROAD) eco/$(1).tcl)
+
+endef
+
+# $(1) level
+define eco_count_rules
+
+$(ECO_DIR)/$(1)/reports/eco_count.sha256: scripts/eco_count.tcl scripts/results.tcl \
+		$(ECO_DIR)/$(1)/6_final.odb FORCE
+	$$(call eco_stamp,$(BUILD)/$(1)/6_final.odb)
+
+$(ECO_DIR)/$(1)/reports/eco_count.txt: $(ECO_DIR)/$(1)/reports/eco_count.sha256
+	$$(call run_stage,eco/$(1),eco_count,BASE=$(BUILD)/$(1)/6_final.odb \
+		ECO=$(ECO_DIR)/$(1)/6_final.odb $(OPENROAD) scripts/eco_count.tcl)
+	@cp $(ECO_DIR)/$(1)/logs/eco_count.log $$@
+	@tail -n 6 $$@
+
+endef
+
+$(foreach part,$(PARTITIONS),$(eval $(call eco_partition_rules,$(part))))
+$(foreach level,$(LEVELS),$(eval $(call eco_count_rules,$(level))))
+
+$(ECO_DIR)/sfe_top/6_eco.sha256: $(SESSION) flow/corners.tcl flow/extract.tcl flow/pins.tcl \
+		eco/sfe_top.tcl $(ECO_FLOW_SDC) $(ECO_SDC) $(ECO_TOP_VIEWS) FORCE
+	$(call eco_stamp,$(BUILD)/sfe_top/6_final.odb)
+
+$(ECO_DIR)/sfe_top/6_eco.odb: $(ECO_DIR)/sfe_top/6_eco.sha256
+	$(call run_stage,eco/sfe_top,6_eco,LEVEL=sfe_top OUT=$(ECO_DIR)/sfe_top \
+		IN=$(BUILD)/sfe_top/6_final.odb BUILD_DIR=$(abspath $(ECO_DIR)) SDC=$(ECO_FLOW_SDC) \
+		ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) eco/sfe_top.tcl)
+
+$(ECO_DIR)/sfe_top/6_vt.sha256: $(SESSION) flow/corners.tcl flow/extract.tcl flow/extract_spef.tcl \
+		eco/sfe_top_vt.tcl $(ECO_FLOW_SDC) $(ECO_SDC) $(ECO_DIR)/sfe_top/6_eco.odb $(ECO_TOP_VIEWS) FORCE
+	$(write_stamp)
+
+$(ECO_DIR)/sfe_top/6_vt.odb: $(ECO_DIR)/sfe_top/6_vt.sha256
+	$(call run_stage,eco/sfe_top,6_vt,LEVEL=sfe_top OUT=$(ECO_DIR)/sfe_top \
+		IN=$(ECO_DIR)/sfe_top/6_eco.odb BUILD_DIR=$(abspath $(ECO_DIR)) SDC=$(ECO_FLOW_SDC) \
+		$(OPENROAD) eco/sfe_top_vt.tcl)
+
+$(ECO_DIR)/sfe_top/6_final.sha256: $(FINAL) $(ECO_FLOW_SDC) $(ECO_SDC) $(ECO_DIR)/sfe_top/6_vt.odb \
+		$(ECO_TOP_VIEWS) FORCE
+	$(write_stamp)
+
+$(ECO_DIR)/sfe_top/6_final.odb $(ECO_DIR)/sfe_top/6_final.def $(ECO_DIR)/sfe_top/6_final.v \
+		$(ECO_DIR)/sfe_top/6_final.gds &: $(ECO_DIR)/sfe_top/6_final.sha256
+	$(call run_stage,eco/sfe_top,6_final,LEVEL=sfe_top OUT=$(ECO_DIR)/sfe_top \
+		IN=$(ECO_DIR)/sfe_top/6_vt.odb BUILD_DIR=$(abspath $(ECO_DIR)) SDC=$(ECO_FLOW_SDC) \
+		$(OPENROAD) flow/final.tcl)
+
+$(ECO_DIR)/sfe_top/reports/eco_timing.sha256: $(SESSION) flow/corners.tcl flow/extract.tcl \
+		eco/timing.tcl $(ECO_SDC) $(ECO_DIR)/sfe_top/6_final.odb FORCE
+	$(write_stamp)
+
+$(ECO_DIR)/sfe_top/reports/eco_timing.txt: $(ECO_DIR)/sfe_top/reports/eco_timing.sha256
+	$(call run_stage,eco/sfe_top,eco_timing,LEVEL=sfe_top OUT=$(ECO_DIR)/sfe_top \
+		IN=$(ECO_DIR)/sfe_top/6_final.odb BUILD_DIR=$(abspath $(ECO_DIR)) SDC=$(ECO_SDC) \
+		$(OPENROAD) eco/timing.tcl)
+	@cat $@
+
+.PHONY: eco-sfe_slice eco-sfe_update eco-sfe_top eco-all
+eco-sfe_slice:  $(ECO_DIR)/sfe_slice/6_final.gds $(ECO_DIR)/sfe_slice/reports/eco_count.txt
+eco-sfe_update: $(ECO_DIR)/sfe_update/6_final.gds $(ECO_DIR)/sfe_update/reports/eco_count.txt
+eco-sfe_top:    $(ECO_DIR)/sfe_top/6_final.gds $(ECO_DIR)/sfe_top/reports/eco_timing.txt \
+	$(ECO_DIR)/sfe_top/reports/eco_count.txt
+eco-all: eco-sfe_slice eco-sfe_update eco-sfe_top

@@ -406,3 +406,13 @@ the last column.
      - --
      - 80,917 cells, 47.9%; memories on leaves of their own, clk skew 32.9 ps
      - physical_round6.rst
+   * - X1
+     - sfe_top ECO
+     - ECO routed (eco-all)
+     - +4.0
+     - 0
+     - -4.4
+     - --
+     - 0 markers
+     - 326 instances changed (1.43%); error bus on the south edge
+     - eco_round1.rst

@@ -1,0 +1,129 @@
+# ======================================================================
+# sfe_top_eco.toml  Sign-off of the top level, ECO revision
+# ======================================================================
+
+include = ["signoff/sfe_top.limits.toml", "signoff/sfe_top.power.toml"]
+design  = "designs/sfe_top.json"
+patience = 4
+
+[files]
+synth = "build/sfe_top/1_synth.v"
+odb   = "build/eco/sfe_top/6_final.odb"
+gds   = "build/eco/sfe_top/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Frozen against the base
+# ----------------------------------------------------------------------
+# The error bus moves to the south edge through the spares of rooms 2
+# and 1, which stay in place, and its old repeaters, which move down the
+# east channel. The north input buffers are tied off in place to one
+# added tie cell, and the last bit takes two spares of room 0.
+[frozen]
+start  = "build/sfe_top/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+except = ["err_valid*", "err_sign*", "spare_buf_0_*", "err_north_tie"]
+reason = "the late change moves the error bus pins to the south edge and its repeaters down the east channel, and ties the north input buffers to one added tie cell"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["eco/sfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["eco/sfe_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+# The late change gives the error bus 471 ps outside and the east
+# outputs 489 ps.
+[[timing.port]]
+name     = "err_*"
+modes    = ["func"]
+input_ns = [0.0, 0.471]
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+output_ns = [0.0, 0.489]
+
+# The scan ports carry no function in functional mode and keep a bound
+# of 100 ps outside there; in shift mode every port has 3 ns of the 10 ns
+# scan period outside.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "sfe_slice"
+lef  = "build/eco/sfe_slice/abstract/sfe_slice.lef"
+gds  = "build/eco/sfe_slice/6_final.gds"
+lib  = { slow = "build/eco/sfe_slice/abstract/sfe_slice_slow.lib", typical = "build/eco/sfe_slice/abstract/sfe_slice_typical.lib", fast = "build/eco/sfe_slice/abstract/sfe_slice_fast.lib" }
+
+[[macro]]
+name = "sfe_update"
+lef  = "build/eco/sfe_update/abstract/sfe_update.lef"
+gds  = "build/eco/sfe_update/6_final.gds"
+lib  = { slow = "build/eco/sfe_update/abstract/sfe_update_slow.lib", typical = "build/eco/sfe_update/abstract/sfe_update_typical.lib", fast = "build/eco/sfe_update/abstract/sfe_update_fast.lib" }
+
+# ----------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, released through the two-stage reset synchronizers"
+
+# The top's ring node runs the same four-phase handshake as the
+# partitions' nodes.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_top.req_reg", "u_ring_top.ack_reg", "u_ring_top.clk_ready_reg", "u_ring_top.clk_running_reg"]
+reason = "ring node handshake levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_top.hold_*"]
+reason = "holding registers, loaded by the clk side only when the synchronized request rises, and stable until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_top.done_*"]
+reason = "access results, taken by the ring side only when the synchronized acknowledge rises, and stable until the request falls"
+
+# ----------------------------------------------------------------------
+# Scan inserted in the layout
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and stitched after placement"

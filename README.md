@@ -52,7 +52,7 @@ its IR row.
 | Static IR drop | 1% partition, 2% top | 0.70% VDD, 0.61% VSS | 1.82% (0.61% at the specified bank power) | 1.38% VDD, 1.90% VSS | sign-off S7, U8, T4 |
 | DRC and LVS | clean | pass | pass | pass | sign-off |
 | Whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | OPEN: 26 checks pass, IR open | OPEN: 28 checks pass; levels open on the update engine's OPEN run | sign-off S7, U8, T4 |
-| ECO revision | 3% of instances | not started | not started | not started | |
+| ECO revision | 3% of instances, both revisions signed off | 0 changed | 0 changed | 1.43% changed; error bus +4.0 ps at SS (471 ps), hold -4.4 ps at FF on four paths; not signed off | X1, `runs/eco_round1.rst` |
 
 ## Status
 
@@ -125,10 +125,12 @@ Open (each with its figure in `signoff/pending` or the run records):
   commit's runs did) when this was written.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
-- The ECO revision (south error bus, 489 ps east outputs) is not started.
-  The base layout holds its provisions: the error-sign centre stage beside
-  the update engine, 65 free south pin slots and 192 spare buffers with
-  tied inputs in the east channel's south half.
+- The ECO revision (south error bus at 471 ps, east outputs at 489 ps)
+  has a first pass (`eco/`, `make eco-all`, run X1): the error bus meets
+  its budget by 4.0 ps at SS with 326 instances changed at the top
+  (1.43%), but hold at FF misses by up to 4.4 ps on four paths whose
+  clock leaf wires the incremental route moved. The revision has no
+  sign-off run yet, and `make signoff` does not build it.
 - Eight survivors of the mutation draws (two at the top, four in the
   update engine, two in the slice) change nothing at the ports within
   the specified timing, by reading of the RTL against the
@@ -151,6 +153,7 @@ pytest for the model's tests.
 | `make final-all` | every level to routed database and GDS |
 | `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks, outside CI |
 | `make sfe_update-final` | one level to GDS (stages synth, floorplan, pdn, place, cts, route, repair, final) |
+| `make eco-all` | the ECO revision of every level from the base's routed databases, with its timing and instance counts (`eco/README.rst`) |
 | `python3 -m pytest model` | the reference model's tests |
 
 Each flow stage writes a checkpoint in `build/<level>/` and reruns when the
@@ -165,6 +168,7 @@ content of its inputs changes. `build/` is not part of the repository.
 | `model/` | Python reference model and its tests |
 | `tests/cases/` | test inputs the project writes, with their generator |
 | `constraints/` | SDC by level and mode |
+| `eco/` | ECO revision: scripts on the routed databases and its SDC |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing and final scripts |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
 | `scripts/` | project checks, CI steps and picture publishing |
