@@ -94,9 +94,10 @@ Closed:
   and again after routing. Flat timing passes at SS and FF in both
   modes, and flat skew fell from 81.0 to 54.0 ps at SS (run T4,
   `runs/physical_round6.rst`).
-- A clean checkout rebuilds the slice bit for bit: its placed, tree and
-  routed databases from `make signoff` in a fresh worktree at commit
-  741f0b5 have the same sha256 as those of the working build.
+- A clean checkout rebuilds the partitions bit for bit: every stage's
+  database of the slice and the update engine from `make signoff` in a
+  fresh worktree at commit 1c02725 has the same sha256 as the working
+  build's.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
@@ -115,14 +116,14 @@ Open (each with its figure in `signoff/pending` or the run records):
   memories' clock pins needs a new route of the slice and the top
   (`runs/physical_round6.rst`). Flat skew (54.0 and 57.4 ps) and the
   top's port registers pass.
-- `make signoff` from a clean checkout has not yet ended in one go: the
-  first attempt in a fresh worktree (commit 741f0b5) rebuilt the slice
-  and lost the update engine's routing to a stray stop of another run's
-  processes. The second, which reused the slice, rebuilt the update
-  engine and the top, ran the three sign-offs whole and the own checks
-  through the scan shift simulations and their bad input, and was in the
-  flat timing steps (the first, functional at SS, failing as that
-  commit's runs did) when this was written.
+- `make signoff` from a clean checkout (a fresh worktree at commit
+  1c02725, the flow of run T3) rebuilt every level to GDS: the slice and
+  the update engine came out bit for bit equal to the working build's
+  databases at every stage (their GDS files differ only in the date
+  fields of their library and cell records). Its slice sign-off said
+  SIGNOFF PASS and its update engine's SIGNOFF OPEN on the IR row, as in
+  runs S7 and U8. Its top sign-off and own checks were still running
+  when this was written.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - The ECO revision (south error bus at 471 ps, east outputs at 489 ps)
