@@ -167,3 +167,31 @@ Only ``levels`` is open, as in T3, because the update engine's own run
 parasitics of these sign-off runs; the edge-register row stays in
 ``signoff/pending`` with its figures, and the flat timing row was
 removed.
+
+5 Clean checkout
+================
+
+``make signoff`` ran end to end in a fresh worktree at commit 1c02725
+(the flow of run T3), in 5 h 40 min, and ended with 27 steps passed and
+3 failed::
+
+    PASS  build_partitions          9135 s
+    PASS  build_top                 2740 s
+    PASS  signoff_sfe_slice         3071 s
+    PASS  signoff_sfe_update        1082 s
+    PASS  signoff_sfe_top           2148 s
+    FAIL  flat_func_fast             444 s
+    FAIL  flat_shift_fast            633 s
+    FAIL  clock_skew                 (edge registers, and flat skew 101.5 ps at FF)
+    failed: flat_func_fast flat_shift_fast clock_skew
+
+Every stage's database of the slice and the update engine had the same
+sha256 as the working build's, and their GDS files differed only in the
+date fields of their library and cell records. The slice's sign-off said
+SIGNOFF PASS and the update engine's SIGNOFF OPEN on its IR row, as in
+runs S7 and U8; ``lock`` had nothing to compare in the worktree. The
+top's said SIGNOFF OPEN on ``levels`` with setup +26.4 ps and hold +1.7
+ps, where T3 read +18.7 ps and +0.4 ps from the same flow. The two tops
+were not compared, because T4 had replaced T3's databases. The three
+failed steps are those that this round's branch balance answers: with
+it, flat timing passes, and only the edge registers stay open.

@@ -116,14 +116,14 @@ Open (each with its figure in `signoff/pending` or the run records):
   memories' clock pins needs a new route of the slice and the top
   (`runs/physical_round6.rst`). Flat skew (54.0 and 57.4 ps) and the
   top's port registers pass.
-- `make signoff` from a clean checkout (a fresh worktree at commit
-  1c02725, the flow of run T3) rebuilt every level to GDS: the slice and
-  the update engine came out bit for bit equal to the working build's
-  databases at every stage (their GDS files differ only in the date
-  fields of their library and cell records). Its slice sign-off said
-  SIGNOFF PASS and its update engine's SIGNOFF OPEN on the IR row, as in
-  runs S7 and U8. Its top sign-off and own checks were still running
-  when this was written.
+- `make signoff` from a clean checkout ran end to end in a fresh
+  worktree at commit 1c02725 (the flow of run T3) in 5 h 40 min: every
+  level to GDS, the three sign-offs whole (slice SIGNOFF PASS, update
+  engine and top SIGNOFF OPEN on their pending rows) and every own
+  check, with 27 steps passed and 3 failed (flat timing at FF in both
+  modes and clock skew, the misses that run T4's flow answers but for
+  the edge registers). It has not yet been repeated on the flow of T4
+  (`runs/physical_round6.rst`).
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - The ECO revision (south error bus at 471 ps, east outputs at 489 ps)
