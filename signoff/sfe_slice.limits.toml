@@ -39,3 +39,9 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
+
+# Outline at RTL freeze: placed area at 46% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 23150

@@ -76,3 +76,9 @@ min    = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 13
+
+# Outline at RTL freeze: partition outlines and channels
+
+[[goal]]
+figure = "die_area_um2"
+max    = 118300

@@ -39,3 +39,9 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw.fakeram7_64x28     = 0.5
+
+# Outline at RTL freeze: placed area at 48% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max    = 3670
