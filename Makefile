@@ -10,11 +10,15 @@ CORNERS    := slow typical fast
 BUILD         ?= build
 SDC_DIR       ?= constraints
 SCAN_SWAP_TCL ?= flow/scan_swap.tcl
-PLACE_DENSITY ?= 0.60
-ROUTE_THREADS ?= 8
 ABSTRACT_STAGE ?= 6_final
 
-THREADS  := 4
+# Thread counts and the placement density are pinned, not taken from
+# the command line or the environment: a stage repeats exactly only at
+# the thread count it was run with, and neither value is in the stamps.
+override THREADS       := 4
+override ROUTE_THREADS := 8
+override PLACE_DENSITY := 0.60
+
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS    := yosys
 
@@ -45,7 +49,7 @@ CTS_sfe_top := flow/clock_trunk.tcl flow/clock_branches.tcl
 # bounds of its own to it.
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
 ROUTE       := $(SESSION) flow/corners.tcl flow/route.tcl
-REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/clock_branches.tcl flow/extract.tcl flow/extract_spef.tcl
+REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/incremental_route.tcl flow/clock_branches.tcl flow/extract.tcl flow/extract_spef.tcl
 ECO         := $(SESSION) flow/corners.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_spef.tcl
 FINAL       := $(SESSION) flow/corners.tcl flow/final.tcl flow/stream.py flow/extract.tcl flow/extract_spef.tcl
 

@@ -330,8 +330,14 @@ to each partition's measured insertion delay, taken from that partition's
 routed database.
 
 The partitions' trees are built by the tree builder, with leaf clusters of
-at most 16 sinks within 40 um and the memories' clock pins hung on the
-register tree after it is built. The tree builder spread the top's
+at most 16 sinks within 40 um (12 in the slice). The memories' clock pins
+are taken off the clock net for the tree builder, which would give them a
+macro tree that clocks them well ahead of the registers. Once the register
+tree is built, each memory gets a leaf buffer of its own, fed by the net
+that feeds the nearest register leaf. A memory's clock pins load about
+50 fF, four times a leaf of registers, and on a shared leaf they made that
+leaf's registers (the slice's west input registers) the latest of the
+partition. The tree builder spread the top's
 registers over 230 ps in its two 725 um channels, so the top's trees are
 drawn by script instead, the same way for both clocks, as described below.
 

@@ -127,24 +127,49 @@ proc net_driver_location {net} {
     return ""
 }
 
-set reconnected {}
+# A memory's clock pins carry about 50 fF, four times a leaf of
+# registers. On a register leaf they made that leaf's registers the
+# latest of the partition, so each memory gets a leaf buffer of its
+# own, fed by the net that feeds the nearest register leaf.
+set memory_leaf_cell $clock_buffer
+set by_memory [dict create]
 foreach held $held_pins {
-    lassign $held iterm net_name
-    set leaves [tree_leaves $net_name]
-    set target [[block] findNet $net_name]
-    set pin_box [$iterm getBBox]
+    dict lappend by_memory [[[lindex $held 0] getInst] getName] $held
+}
+
+set reconnected {}
+dict for {memory pins} $by_memory {
+    lassign [lindex $pins 0] first_iterm net_name
+    set pin_box [$first_iterm getBBox]
+    set nearest ""
     set best_distance ""
-    foreach leaf $leaves {
+    foreach leaf [tree_leaves $net_name] {
         lassign [net_driver_location $leaf] x y
         set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
         if {$best_distance eq "" || $distance < $best_distance} {
             set best_distance $distance
-            set target $leaf
+            set nearest $leaf
         }
     }
-    $iterm connect $target
-    lappend reconnected [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-        [$target getName] [expr {$best_distance eq "" ? -1 : [um $best_distance]}]]
+    if {$nearest eq ""} {
+        error "cts.tcl: no register leaf on $net_name for $memory"
+    }
+
+    set feed [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set name clkbuf_memory_[string map {\\ {} . _ [ _ ] _} $memory]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $memory_leaf_cell] $name]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set leaf_net [odb::dbNet_create [block] ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf_net
+    foreach held $pins {
+        set iterm [lindex $held 0]
+        $iterm connect $leaf_net
+        lappend reconnected [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [$leaf_net getName] [um $best_distance]]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -176,8 +201,9 @@ repair_design
 repair_setup_and_hold $setup_margin $hold_margin
 global_connect
 
+# No optimize_mirroring here: on the same input it flipped one or two
+# different cells from run to run, so the stage did not repeat.
 detailed_placement
-optimize_mirroring
 run_clean "check_placement" { check_placement -verbose }
 check_macros
 check_supply_pins

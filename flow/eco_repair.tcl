@@ -51,47 +51,8 @@ flush $report
 # ----------------------------------------------------------------------
 # Netlist before the edits
 # ----------------------------------------------------------------------
-# Each instance's master and place, and each signal net's pins, so that
-# the nets whose pins changed or moved can be found after the edits.
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[block] getInsts] {
-        dict set state [$inst getName] \
-            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-    }
-    return $state
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-proc signal_nets {} {
-    set nets {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        lappend nets $net
-    }
-    return $nets
-}
-
-remove_fillers
-set before [instance_state]
-set net_before [dict create]
-foreach net [signal_nets] {
-    dict set net_before [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
+source $flow_dir/incremental_route.tcl
+begin_incremental_route
 
 # ----------------------------------------------------------------------
 # Slew and capacitance
@@ -211,10 +172,10 @@ if {[llength $hold_cells] > 0} {
 set locked {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $::route_before $name]} {
         continue
     }
-    lassign [dict get $before $name] master x y status
+    lassign [dict get $::route_before $name] master x y orient status
     if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} {
         continue
     }
@@ -230,59 +191,8 @@ run_clean "check_placement" { check_placement -verbose }
 # ----------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------
-# A net loses its wires where one of its pins was added, removed or
-# moved, or its cell changed master; the incremental global route and
-# the detailed router then route it again.
-set added 0
-set resized 0
-set moved 0
-set changed_insts [dict create]
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-        dict set changed_insts $name 1
-        continue
-    }
-    lassign [dict get $before $name] master x y status
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
-        dict set changed_insts $name 1
-    } elseif {[list $x $y] ne [$inst getLocation]} {
-        incr moved
-        dict set changed_insts $name 1
-    }
-}
-set removed 0
-dict for {name -} $before {
-    if {[[block] findInst $name] eq "NULL"} {
-        incr removed
-    }
-}
-
-set rerouted 0
-foreach net [signal_nets] {
-    set name [$net getName]
-    set touched [expr {![dict exists $net_before $name]
-        || [dict get $net_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {!$touched} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-
+set changes [instance_changes]
+set rerouted [unroute_touched_nets $changes]
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 
 # ----------------------------------------------------------------------
@@ -291,31 +201,21 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_ec
 # With nothing touched, the routing stands as it is.
 set route_start [clock seconds]
 set markers 0
+set drc_file $out/reports/eco_route_drc.rpt
 if {$rerouted > 0} {
-    set_thread_count [env_or ROUTE_THREADS 4]
-    set drc_file $out/reports/eco_route_drc.rpt
-    detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
-    set drc [open $drc_file r]
-    foreach line [split [read $drc] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $drc
+    set markers [route_touched_nets $drc_file]
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 set antenna_count [check_antennas -report_file $out/reports/eco_antennas.txt]
 
-filler_placement $fill_cells
-global_connect
-check_supply_pins
+restore_fill
 
 puts $report ""
 puts $report [format "%-34s %14s" "Edits" "Value"]
-puts $report [format "%-34s %14d" "Cells added" $added]
-puts $report [format "%-34s %14d" "Cells resized" $resized]
-puts $report [format "%-34s %14d" "Cells moved by legalisation" $moved]
-puts $report [format "%-34s %14d" "Cells removed" $removed]
+puts $report [format "%-34s %14d" "Cells added" [llength [dict get $changes added]]]
+puts $report [format "%-34s %14d" "Cells resized" [llength [dict get $changes resized]]]
+puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
+puts $report [format "%-34s %14d" "Cells removed" [llength [dict get $changes removed]]]
 puts $report [format "%-34s %14d" "Clock leaf buffers upsized" [llength $leaves_upsized]]
 foreach {clock offsets} $branch_offsets {
     puts $report [format "%-34s %s" "Branch offsets before, $clock" [join $offsets ", "]]

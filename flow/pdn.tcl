@@ -20,11 +20,28 @@ if {$level ne "sfe_top"} {
     # ------------------------------------------------------------------
     # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the
     # block's supply pins, which the top reaches from M7.
+    #
+    # The update engine's banks draw 3.39 mW each on 14.6 x 6 um, and at
+    # a 5.4 um pitch one M6 pair crossed each bank near its edge. Its
+    # static drop read 1.82% against 1% (run U8), nearly all of it in
+    # the bank's thin M5 straps and their single V5 cuts. There the M6
+    # pitch is halved, and the banks' own M5 straps are wider and
+    # twice as dense.
+    set m6_pitch        5.4
+    set memory_m5_width 0.12
+    set memory_m5_space 0.072
+    set memory_m5_pitch 2.7
+    if {$level eq "sfe_update"} {
+        set m6_pitch        2.7
+        set memory_m5_width 0.312
+        set memory_m5_space 0.1
+        set memory_m5_pitch 1.35
+    }
     define_pdn_grid -name core -voltage_domains CORE -pins {M6}
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -46,7 +63,8 @@ if {$level ne "sfe_top"} {
     # the grid's halo is half the placement halo.
     define_pdn_grid -name memories -voltage_domains CORE -macro \
         -cells $memory_masters -halo {1.0 1.0 1.0 1.0}
-    add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+    add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -spacing $memory_m5_space \
+        -pitch $memory_m5_pitch -offset 1.0
     add_pdn_connect -grid memories -layers {M4 M5}
     add_pdn_connect -grid memories -layers {M5 M6}
 } else {
