@@ -385,3 +385,5 @@ eco-sfe_update: $(ECO_DIR)/sfe_update/6_final.gds $(ECO_DIR)/sfe_update/reports/
 eco-sfe_top:    $(ECO_DIR)/sfe_top/6_final.gds $(ECO_DIR)/sfe_top/reports/eco_timing.txt \
 	$(ECO_DIR)/sfe_top/reports/eco_count.txt
 eco-all: eco-sfe_slice eco-sfe_update eco-sfe_top
+
+include flow/handoff.mk
