@@ -294,7 +294,7 @@ power-sources: $(BUILD)/sfe_top/3_pdn.odb $(foreach part,$(PARTITIONS),$(BUILD)/
 # databases are read as they stand: they are hashed into the stamps but
 # are no prerequisites, so no ECO target ever rebuilds the base.
 ECO_DIR           := $(BUILD)/eco
-ECO_ROUTE_THREADS ?= 4
+override ECO_ROUTE_THREADS := 4
 ECO_SDC           := eco/sfe_top.func.sdc
 ECO_FLOW_SDC      := eco/sfe_top.flow.sdc
 ECO_TOP_VIEWS     := $(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/6_final.gds)
@@ -385,5 +385,17 @@ eco-sfe_update: $(ECO_DIR)/sfe_update/6_final.gds $(ECO_DIR)/sfe_update/reports/
 eco-sfe_top:    $(ECO_DIR)/sfe_top/6_final.gds $(ECO_DIR)/sfe_top/reports/eco_timing.txt \
 	$(ECO_DIR)/sfe_top/reports/eco_count.txt
 eco-all: eco-sfe_slice eco-sfe_update eco-sfe_top
+
+# Both routes of the ECO top read the shared incremental route and the
+# clock hold, at the ECO's thread count. The count's clock comparison
+# is seen to fail on a copy of the update engine with its clock touched.
+export ECO_ROUTE_THREADS
+ECO_ROUTE_SCRIPTS := flow/incremental_route.tcl eco/clock_hold.tcl eco/def_wires.py
+$(ECO_DIR)/sfe_top/6_eco.sha256: $(ECO_ROUTE_SCRIPTS)
+$(ECO_DIR)/sfe_top/6_vt.sha256:  $(ECO_ROUTE_SCRIPTS)
+
+.PHONY: eco-clock-bad
+eco-clock-bad:
+	bash scripts/eco_count_clock_bad.sh $(BUILD)/sfe_update/6_final.odb
 
 include flow/handoff.mk

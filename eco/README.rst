@@ -9,9 +9,14 @@ Norfork-SFE ECO revision, error bus
 In the ECO revision, carrier recovery sits at the south end of the strip
 and the MIMO equalizer's input registers lie farther east. The error bus
 and its strobe therefore leave the north edge for the south edge, and two
-port budgets change, as listed below. The RTL is unchanged. The revision
-is made by scripts on the routed databases of the base, which make builds
-as before.
+port budgets change. The RTL is unchanged. The revision is made by
+scripts on the routed databases of the base, which make builds as
+before.
+
+1 Ports
+=======
+
+The table lists the ports that the revision changes.
 
 ===========================  ====================  ====================
 Ports                        Base                  ECO revision
@@ -20,8 +25,15 @@ Ports                        Base                  ECO revision
 ``out_valid``, ``out_data``  east edge, 376 ps     east edge, 489 ps
 ===========================  ====================  ====================
 
-Top level
-=========
+The constraints of the revision are ``sfe_top.func.sdc`` and
+``sfe_top.shift.sdc``, copies of the base's with the two budgets changed.
+``sfe_top.flow.sdc`` adds the flow's own bounds, as in the base.
+
+2 Top level
+===========
+
+2.1 Error bus
+-------------
 
 The 65 pins take the easternmost slots of the span reserved on the south
 edge, on M5 and 0.192 um apart, with ``err_valid`` nearest the east
@@ -32,28 +44,50 @@ The old repeaters, idle once the north pins are gone, move down the east
 channel to the thirds of the spans between the spares and the loads. A
 room holds 64 spares, so the bit with the nearest loads takes two spares
 of room 0 instead. Each old north input buffer stays in place, its input
-tied low by one added tie cell.
+tied low by one added tie cell (``sfe_top.tcl``).
+
+2.2 Routing and the clock tree
+------------------------------
 
 The touched nets are routed again incrementally, with every other cell
-locked (``sfe_top.tcl``). On the extracted result, each LVT spare on an
-error-bus path with less than 30 ps of setup slack at SS takes its SLVT
-twin, and a flop that launches a hold miss at FF takes its RVT twin
-(``sfe_top_vt.tcl``). The twins share their footprint, so the routing
-stands. ``flow/final.tcl`` then writes the database, DEF, netlist and GDS.
+locked, through the steps that the flow's repair stage uses
+(``flow/incremental_route.tcl``). The clock tree must come out of the
+route as in the base, and the count's clock comparison (section 4) fails
+the revision on any clock net whose cells, places or routing differ.
 
-The constraints of the revision are ``sfe_top.func.sdc`` and
-``sfe_top.shift.sdc``, copies of the base's with the two budgets changed.
-``sfe_top.flow.sdc`` adds the flow's own bounds, as in the base.
+``clock_hold.tcl`` can also hold every clock net through the detailed
+route, when ``ECO_CLOCK_HOLD`` is 1. Each clock net then becomes a
+special net whose wiring, patches included, stands as special wires
+copied from a DEF of the block (``def_wires.py``). Its own wire is
+detached whole, and its cell pins and route guides are taken off. After
+the route the copy is removed, and the wire, the pins and the guides go
+back. On the update engine this held all 125 clock nets through a
+route of 60 data nets. On the top the router stopped in its third pass
+with DRT-1231 (no access point for a flop's ``SE`` pin beside a held
+clock pin), so the hold is off by default.
 
-Partitions
-==========
+2.3 Threshold swaps and hold
+----------------------------
+
+On the extracted result, each LVT spare on an error-bus path with less
+than 30 ps of setup slack at SS takes its SLVT twin, which shares its
+footprint, so its routing stands (``sfe_top_vt.tcl``). Hold is then
+repaired on the data side only. Hold buffers (``HB*xp67``, freed for
+this step) go in with a margin of 5 ps, take the names ``eco_hold_N``
+and are legalised with every other cell locked. Their nets are routed
+again as in section 2.2. No flop changes master, since a flop is a load
+of a clock net. ``flow/final.tcl`` then writes the database, DEF,
+netlist and GDS.
+
+3 Partitions
+============
 
 No partition pin, budget or cell changes. ``sfe_slice.tcl`` and
 ``sfe_update.tcl`` copy the base layout and views into the revision, where
 the ECO top reads them.
 
-Running
-=======
+4 Running
+=========
 
 The targets read the base databases from ``BUILD/LEVEL/6_final.odb`` and
 never rebuild them::
@@ -62,33 +96,94 @@ never rebuild them::
 
 Each level's results lie in ``BUILD/eco/LEVEL``: ``6_final.odb``,
 ``6_final.def``, ``6_final.v``, ``6_final.gds`` and, under ``reports``,
-``eco_count.txt`` (instances changed against the base, at most 3%). The top
-adds ``eco_edits.txt``, ``eco_vt.txt`` and ``eco_timing.txt``, the slack of
-the port paths with the ECO budgets, which fails on a miss. Sign-off reads
-``signoff/LEVEL_eco.toml``.
+``eco_count.txt``. The top adds ``eco_edits.txt``, ``eco_vt.txt`` and
+``eco_timing.txt``. Both routes of the top run at ``ECO_ROUTE_THREADS``
+(4 by default).
 
-Results
-=======
+The checks of the revision are listed below. Each fails its make target
+on a miss.
 
-The figures below are those of run X1 (``runs/eco_round1.rst``), made by
-``make eco-all`` on the base databases of runs S7, U8 and T4.
+=======================  ==================================================
+Report                   Check
+=======================  ==================================================
+``eco_count.txt``        Instances added, moved, removed or resized
+                         against the base, at most 3% of the level's
+                         counted instances. Fill and decap are reported
+                         apart and not counted.
+``eco_count.txt``        Every clock net against the base: the cells on
+                         its pins with their masters and places, its ports
+                         and its routing in a DEF of the block. Any
+                         difference fails.
+``eco_timing.txt``       Slack of the port paths with the ECO budgets and
+                         the whole top's setup and hold at SS and FF,
+                         extracted with 5% derates.
+=======================  ==================================================
+
+``make eco-clock-bad`` runs ``scripts/eco_count_clock_bad.sh`` on a copy
+of the update engine with one clock wire stripped, one clock buffer
+swapped to SLVT and one flop moved by a site. The clock comparison must
+fail and name the four nets touched, while the count passes. Sign-off
+reads ``signoff/LEVEL_eco.toml``.
+
+5 Results
+=========
+
+5.1 Timing
+----------
+
+The table gives the top's extracted slack in ps at SS and FF
+(``eco_timing.txt``) for runs X1, X2 and X2b, all made by ``make
+eco-all`` on the base databases of runs S7, U8 and T4. X2b ran the
+scripts of X2 with the shared steps of commit ad81b23, which also route
+again the nets of a changed cell's row neighbours. The records are "Run
+record: first pass of the ECO revision (X1)" and "Run record: second
+pass of the ECO revision (X2)".
 
 =========================  ==========  ==========  ==========  ==========
 Top, extracted             Setup SS    Hold SS     Setup FF    Hold FF
 =========================  ==========  ==========  ==========  ==========
-Error bus in (ps)          4.0         114.8       144.1       76.3
-Samples out (ps)           285.9       49.4        351.5       16.4
-Whole top (ps)             4.0         35.8        144.1       -4.4
+Error bus in, X1           4.0         114.8       144.1       76.3
+Error bus in, X2           4.0         115.1       144.1       76.6
+Error bus in, X2b          4.0         113.8       144.1       75.5
+Samples out, X1            285.9       49.4        351.5       16.4
+Samples out, X2            285.9       49.4        351.5       16.4
+Samples out, X2b           286.1       49.5        351.7       16.4
+Whole top, X1              4.0         35.8        144.1       -4.4
+Whole top, X2              4.0         36.5        144.1       5.1
+Whole top, X2b             4.0         36.5        144.1       5.1
 =========================  ==========  ==========  ==========  ==========
 
-The router ended with no marker. The four hold misses at FF run from slice
-2 to ``out_data_n[450]`` to ``out_data_n[453]`` (-1.3 to -4.4 ps), whose
-clock leaf wires were rerouted. They have no cell with an RVT view.
+5.2 Instances changed
+---------------------
 
-==========  =======  =====  =======  =======  ================
-Level       Counted  Added  Moved    Resized  Changed
-==========  =======  =====  =======  =======  ================
-Top         22,858   1      262      63       326 (1.43%)
-Slice       81,389   0      0        0        0
-Update      9,093    0      0        0        0
-==========  =======  =====  =======  =======  ================
+The table gives the instances changed against the base and the clock
+nets that differ from it (``eco_count.txt``). X1's clock figure comes
+from the comparison run later on a repeat of X1 with X1's timing and
+counts: the three flops that took their RVT twin changed two clock
+nets' cells.
+
+=======  ====  =======  =====  =====  =======  ==============  =============
+Level    Run   Counted  Added  Moved  Resized  Changed         Clock nets
+=======  ====  =======  =====  =====  =======  ==============  =============
+Top      X1    22,858   1      262    63       326 (1.43%)     2 of 583
+Top      X2    22,858   61     262    60       383 (1.68%)     0 of 583
+Top      X2b   22,858   60     262    62       384 (1.68%)     0 of 583
+Slice    X2    81,389   0      0      0        0               0 of 517
+Update   X2    9,093    0      0      0        0               0 of 125
+=======  ====  =======  =====  =====  =======  ==============  =============
+
+The slice and the update engine were unchanged in X1 as well (0 of
+81,389 and 0 of 9,093). Their clock nets were not compared then. In X2
+and X2b the router ended with no marker in both routes of the top, and
+60 and 59 hold buffers took hold at FF from -13.0 and -12.9 ps to +5.1
+ps before routing (``eco_vt.txt``). Both were routed with the clock hold
+off.
+
+5.3 Sign-off
+------------
+
+The timing group of sign-off passed on X2's top with
+``signoff/sfe_top_eco.toml``: 8 checks, setup slack 4.1 ps and hold
+slack 5.1 ps, verdict SIGNOFF PARTIAL. It was not run on X2b. No whole
+sign-off of the revision has been run, and ``make signoff`` does not
+build it.

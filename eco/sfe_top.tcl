@@ -6,6 +6,8 @@ source [file dirname [file dirname [file normalize [info script]]]]/flow/session
 source $flow_dir/corners.tcl
 source $flow_dir/extract.tcl
 source $flow_dir/pins.tcl
+source $flow_dir/incremental_route.tcl
+source [file dirname [file normalize [info script]]]/clock_hold.tcl
 
 set in [require_file [env_or IN $build_dir/sfe_top/6_final.odb]]
 set stage_start [clock seconds]
@@ -64,37 +66,6 @@ proc spare_rooms {} {
     return $rooms
 }
 
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-proc signal_nets {} {
-    set nets {}
-    foreach net [[block] getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        lappend nets $net
-    }
-    return $nets
-}
-
-proc instance_state {} {
-    set state [dict create]
-    foreach inst [[block] getInsts] {
-        dict set state [$inst getName] \
-            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    return $state
-}
-
 # Moves one pin to a net, or off its net when none is given. The spares,
 # the repeaters and the spare tie nets may not be touched, so that hold
 # is lifted for the edit alone.
@@ -118,14 +89,7 @@ proc rewire {iterm net} {
 # ----------------------------------------------------------------------
 # State before the edits
 # ----------------------------------------------------------------------
-remove_fillers
-set before [instance_state]
-set net_before [dict create]
-foreach net [signal_nets] {
-    dict set net_before [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
+begin_incremental_route
 
 # ----------------------------------------------------------------------
 # Chains
@@ -365,50 +329,8 @@ run_clean "check_placement" { check_placement -verbose }
 # ----------------------------------------------------------------------
 # Touched nets
 # ----------------------------------------------------------------------
-set after [instance_state]
-set added {}
-set moved {}
-set removed {}
-dict for {name entry} $after {
-    if {![dict exists $before $name]} {
-        lappend added $name
-    } elseif {[dict get $before $name] ne $entry} {
-        lappend moved $name
-    }
-}
-dict for {name entry} $before {
-    if {![dict exists $after $name]} {
-        lappend removed $name
-    }
-}
-
-set moved_names [dict create]
-foreach name $moved {
-    dict set moved_names $name 1
-}
-set rerouted 0
-foreach net [signal_nets] {
-    set name [$net getName]
-    set touched [expr {![dict exists $net_before $name]
-        || [dict get $net_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved_names [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {!$touched} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-
+set changes [instance_changes]
+set rerouted [unroute_touched_nets $changes]
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
 
 # ----------------------------------------------------------------------
@@ -444,39 +366,43 @@ if {[env_or STOP_AFTER ""] eq "global"} {
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-set route_start [clock seconds]
-set_thread_count [env_or ROUTE_THREADS 4]
-set drc_file $out/reports/eco_route_drc.rpt
-detailed_route -output_drc $drc_file -droute_end_iter 64 -verbose 1
-set markers 0
-set drc [open $drc_file r]
-foreach line [split [read $drc] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
+# Held through the route, the clock nets routed clean on the update
+# engine, but on the top the router stopped in its third pass (DRT-1231,
+# no access point for a flop's SE pin beside a held clock pin). The hold
+# is therefore left off unless ECO_CLOCK_HOLD is 1, and the count's clock
+# comparison fails the revision on any clock net that the route changed.
+set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+set held_clocks {}
+if {$hold_clocks} {
+    set held_clocks [hold_clock_nets]
 }
-close $drc
+set route_start [clock seconds]
+set drc_file $out/reports/eco_route_drc.rpt
+set markers [route_touched_nets $drc_file]
 set route_seconds [expr {[clock seconds] - $route_start}]
+if {$hold_clocks} {
+    release_clock_nets $held_clocks
+}
+
 set antenna_count [check_antennas -report_file $out/reports/eco_antennas.txt]
 
-filler_placement $fill_cells
-global_connect
-check_supply_pins
+restore_fill
 
 puts $report ""
 puts $report [format "%-34s %14s" "Edits" "Value"]
 puts $report [format "%-34s %14d" "Pins moved to the south edge" [llength $bits]]
-puts $report [format "%-34s %14d" "Cells added" [llength $added]]
-puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength $moved]]
-puts $report [format "%-34s %14d" "Cells removed" [llength $removed]]
+puts $report [format "%-34s %14d" "Cells added" [llength [dict get $changes added]]]
+puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
+puts $report [format "%-34s %14d" "Cells removed" [llength [dict get $changes removed]]]
+puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]
 puts $report [format "%-34s %14d" "Detailed route (s)" $route_seconds]
 puts $report [format "%-34s %14d" "ECO stage (s)" [expr {[clock seconds] - $stage_start}]]
 puts $report ""
-puts $report "Added: [join $added {, }]"
-puts $report "Moved: [join $moved {, }]"
+puts $report "Added: [join [dict get $changes added] {, }]"
+puts $report "Moved: [join [dict get $changes moved] {, }]"
 close $report
 
 if {$markers > 0} {

@@ -1,12 +1,12 @@
 # ======================================================================
-# sfe_top_vt.tcl  Threshold swaps on the routed ECO top
+# sfe_top_vt.tcl  Threshold swaps and hold buffers on the ECO top
 # ======================================================================
-# The twins share their cell's footprint and pins, so the routing
-# stands as it is and only the GDS changes.
 
 source [file dirname [file dirname [file normalize [info script]]]]/flow/session.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/extract.tcl
+source $flow_dir/incremental_route.tcl
+source [file dirname [file normalize [info script]]]/clock_hold.tcl
 
 set in [require_file [env_or IN $out/6_eco.odb]]
 set stage_start [clock seconds]
@@ -52,7 +52,7 @@ proc path_cells {path} {
 
 set err_ports [get_ports {err_valid err_sign[*]}]
 set report [open $out/reports/eco_vt.txt w]
-puts $report "Threshold swaps on the routed ECO top of $level, extracted, 5% derates"
+puts $report "Threshold swaps and hold buffers on the routed ECO top of $level, extracted, 5% derates"
 puts $report ""
 
 # ----------------------------------------------------------------------
@@ -74,7 +74,8 @@ proc failing_cells {margin args} {
 }
 
 # The spares are LVT. A spare on an error-bus path with less than the
-# margin of setup slack at the slow corner takes its SLVT twin.
+# margin of setup slack at the slow corner takes its SLVT twin. The
+# twins share their cell's footprint and pins, so their routing stands.
 set margin [env_or ECO_SETUP_MARGIN 30]
 set to_slvt {}
 foreach name [failing_cells $margin -from $err_ports -path_delay max -corner slow] {
@@ -89,41 +90,104 @@ foreach name [failing_cells $margin -from $err_ports -path_delay max -corner slo
 # ----------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------
-# Rerouting in the east channel changed the wires of the clock leaves
-# beside slice 2, and a few short hops lost their hold margin at the
-# fast corner. The launching flops
-# take the RVT twin, which is slower at every corner. A swap that costs
-# a setup miss at the slow corner is undone.
-set to_rvt {}
-for {set pass 0} {$pass < 5} {incr pass} {
-    set count [llength $to_rvt]
-    foreach name [failing_cells 0 -path_delay min -corner fast] {
-        set inst [[block] findInst $name]
-        set master [twin $inst R]
-        if {$master eq "NULL"} {
-            continue
-        }
-        set before [$inst getMaster]
-        swap $inst $master
-        if {[sta::worst_slack -corner slow -max] < 0} {
-            swap $inst $before
-            continue
-        }
-        lappend to_rvt $name
-    }
-    if {[llength $to_rvt] == $count} {
-        break
+# In run X1 the east trunk of clk (clk_side_e to clk_trunk_esnn) carried
+# up to 7 fF more than in the base, its wires unchanged: the error bus
+# now runs down the east channel beside it. The east registers' clock
+# came 17 ps later, and hold at FF missed by up to 4.4 ps. A flop that
+# took its RVT twin there changed a clock net's cells, so hold is
+# repaired on the data side alone, with the hold buffers freed as in
+# the flow's repair stage.
+begin_incremental_route
+set hold_before [corner_slack fast min]
+set hold_cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_$primary_tag]
+if {[llength $hold_cells] > 0} {
+    unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 1
+if {[llength $hold_cells] > 0} {
+    set_dont_use $hold_cells
+}
+
+# The buffers take names of their own, which sign-off's frozen check
+# lists as exceptions.
+set hold_buffers {}
+foreach inst [[block] getInsts] {
+    if {![dict exists $::route_before [$inst getName]]} {
+        $inst rename eco_hold_[llength $hold_buffers]
+        lappend hold_buffers [$inst getName]
     }
 }
 
+# ----------------------------------------------------------------------
+# Legalisation of the hold buffers
+# ----------------------------------------------------------------------
+set locked {}
+foreach inst [[block] getInsts] {
+    if {[$inst getName] in $hold_buffers || [[$inst getMaster] isBlock]
+        || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+run_clean "check_placement" { check_placement -verbose }
+
+# The new nets have no parasitics yet, the others keep their extracted
+# ones.
 puts $report [format "%-34s %14s" "Item" "Value"]
 puts $report [format "%-34s %14d" "Spares swapped to SLVT" [llength $to_slvt]]
-puts $report [format "%-34s %14d" "Cells swapped to RVT" [llength $to_rvt]]
+puts $report [format "%-34s %14.1f" "WNS hold before buffers, fast (ps)" $hold_before]
+puts $report [format "%-34s %14d" "Hold buffers added" [llength $hold_buffers]]
 write_figures $report
-puts $report [format "%-34s %14d" "Swap stage (s)" [expr {[clock seconds] - $stage_start}]]
+flush $report
+
+# ----------------------------------------------------------------------
+# Touched nets
+# ----------------------------------------------------------------------
+set changes [instance_changes]
+set rerouted [unroute_touched_nets $changes]
+global_route -end_incremental -congestion_report_file $out/reports/congestion_vt.rpt
+
+set markers 0
+set held_clocks {}
+set route_start [clock seconds]
+set drc_file $out/reports/eco_vt_route_drc.rpt
+# The clock nets are held as in sfe_top.tcl, and only when
+# ECO_CLOCK_HOLD is 1.
+set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+if {$rerouted > 0} {
+    set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 4]
+    if {$hold_clocks} {
+        set held_clocks [hold_clock_nets]
+    }
+    set markers [route_touched_nets $drc_file]
+    if {$hold_clocks} {
+        release_clock_nets $held_clocks
+    }
+}
+set route_seconds [expr {[clock seconds] - $route_start}]
+set antenna_count [check_antennas -report_file $out/reports/eco_vt_antennas.txt]
+restore_fill
+
+puts $report ""
+puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
+puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
+puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
+puts $report [format "%-34s %14d" "Router markers" $markers]
+puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]
+puts $report [format "%-34s %14d" "Detailed route (s)" $route_seconds]
+puts $report [format "%-34s %14d" "Stage (s)" [expr {[clock seconds] - $stage_start}]]
 puts $report ""
 puts $report "SLVT: [join $to_slvt {, }]"
-puts $report "RVT: [join $to_rvt {, }]"
+puts $report "Hold buffers: [join $hold_buffers {, }]"
 close $report
 
+if {$markers > 0} {
+    write_db $out/6_vt_markers.odb
+    error "sfe_top_vt.tcl: $markers router markers, see $drc_file"
+}
 write_db $out/6_vt.odb

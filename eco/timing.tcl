@@ -53,8 +53,13 @@ foreach {label options} $groups {
 }
 puts $report ""
 foreach corner $repair_corners {
-    puts $report [format "%-34s %10.1f" "WNS setup, $corner (ps)" [corner_slack $corner max]]
-    puts $report [format "%-34s %10.1f" "WNS hold, $corner (ps)" [corner_slack $corner min]]
+    foreach {check side} {setup max hold min} {
+        set slack [corner_slack $corner $side]
+        puts $report [format "%-34s %10.1f" "WNS $check, $corner (ps)" $slack]
+        if {$slack < 0} {
+            lappend missed "whole top $check at $corner"
+        }
+    }
 }
 close $report
 

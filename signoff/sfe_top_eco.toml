@@ -17,13 +17,14 @@ gds   = "build/eco/sfe_top/6_final.gds"
 # The error bus moves to the south edge through the spares of rooms 2
 # and 1, which stay in place, and its old repeaters, which move down the
 # east channel. The north input buffers are tied off in place to one
-# added tie cell, and the last bit takes two spares of room 0.
+# added tie cell, and the last bit takes two spares of room 0. Hold
+# buffers named eco_hold_* go in on the data side.
 [frozen]
 start  = "build/sfe_top/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["err_valid*", "err_sign*", "spare_buf_0_*", "err_north_tie"]
-reason = "the late change moves the error bus pins to the south edge and its repeaters down the east channel, and ties the north input buffers to one added tie cell"
+except = ["err_valid*", "err_sign*", "spare_buf_0_*", "err_north_tie", "eco_hold_*"]
+reason = "the late change moves the error bus pins to the south edge and its repeaters down the east channel, ties the north input buffers to one added tie cell, and adds hold buffers on the data side"
 
 # ----------------------------------------------------------------------
 # Modes
