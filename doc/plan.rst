@@ -518,6 +518,21 @@ memories, and brings its supply out as M6 pins. The top's M8 and M9 mesh is
 joined down to the partition M6 pins and to its own grid in the channels,
 with M9 straps at most 20 um apart over the partitions.
 
+The partitions' grids are given below. The update engine's four banks draw
+3.39 mW each on 14.6 x 6 um in the analysis (see the end of this section).
+With the slice's grid its drop read 1.82% against 1%, almost all of it in
+the banks' thin M5 straps and the single cuts that joined them to the one
+M6 pair crossing each bank. Its M6 pitch is therefore halved, and its bank
+straps are wider and twice as dense.
+
+=====================  =======================  =======================
+Strap                  Slice                    Update engine
+=====================  =======================  =======================
+M5, core               0.12 um, 5.4 um pitch    0.12 um, 5.4 um pitch
+M6, core and pins      0.288 um, 5.4 um pitch   0.288 um, 2.7 um pitch
+M5 over memories       0.12 um, 2.7 um pitch    0.312 um, 1.35 um pitch
+=====================  =======================  =======================
+
 Static IR drop is limited to 3% per rail, shared between the levels because
 their drops add. The sources of each analysis are given below.
 
@@ -549,7 +564,7 @@ top's grid by ``scripts/power_sources.tcl`` into ``signoff/LEVEL.power.toml``.
 Level          Layer    Points per net    Spacing
 =============  =======  ================  ==========================
 Slice          M6       390               10.8 um by 5.4 um
-Update engine  M6       65                10.8 um by 5.4 um
+Update engine  M6       117               10.8 um by 2.7 um
 Top            M9       54 at 36 bumps    bumps 40 um apart
 =============  =======  ================  ==========================
 
@@ -561,6 +576,11 @@ Macro                      Power each      Per level   Block
 ``fakeregfile_128x64``     1.5 mW          3.0 mW      12.0 mW
 ``fakeram7_64x28``         0.5 mW          2.0 mW      2.0 mW
 =========================  ==============  ==========  =============
+
+Sign-off adds this power to the clock energy that each memory's own
+timing view states, so the analysis draws more than the table. In the
+sign-off runs the history memory drew 7.17 mW (run S7) and the bank
+3.39 mW (run U9), and the grids are sized for those figures.
 
 10 Threshold voltage
 ====================
