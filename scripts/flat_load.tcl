@@ -313,7 +313,8 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner_tag SIGNOFF
     set ::$name $value
     set ::env($name) $value
 }
-set sdc $root/constraints/sfe_top.$mode.sdc
+# The ECO revision's top has constraints of its own (SDC_DIR=eco).
+set sdc [absolute [setting SDC_DIR $root/constraints]]/sfe_top.$mode.sdc
 if {![file exists $sdc]} {
     stop constraints "missing $sdc"
 }

@@ -74,4 +74,50 @@ step flat_timing_bad bash scripts/flat_timing_bad.sh
 step clock_skew sta -no_init -exit scripts/clock_skew.tcl
 step clock_skew_bad bash scripts/clock_skew_bad.sh
 
+# ----------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------
+# Built by script on the base's routed databases, with each level's
+# count against the base, and signed off apart from the base. The ECO
+# top reads its partitions' verdicts from their runs here.
+eco_signoff=build/signoff_eco
+step build_eco make eco-all
+for level in "${levels[@]}"; do
+  cat "build/eco/$level/reports/eco_count.txt"
+done
+step eco_clock_bad make eco-clock-bad
+for level in sfe_slice sfe_update; do
+  step_background "signoff_eco_$level" signoff run "signoff/${level}_eco.toml" -j "$jobs" \
+    --out "$eco_signoff/$level"
+done
+step_wait
+step signoff_eco_sfe_top signoff run signoff/sfe_top_eco.toml -j "$top_jobs" --out "$eco_signoff/sfe_top"
+
+# The four-state run reads the RTL, which the ECO leaves as it is. The
+# chains are the base's, so the shift simulation reads the ECO
+# netlists with the base's chain tables.
+for level in "${levels[@]}"; do
+  mkdir -p "build/scan_eco/$level/reports"
+  cp "build/eco/$level/6_final.v" "build/scan_eco/$level/$level.scan.v"
+  cp "build/$level/reports/scan_chains.txt" "build/scan_eco/$level/reports/scan_chains.txt"
+done
+for level in "${levels[@]}"; do
+  step "scan_shift_eco_$level" env SCAN_DIR=build/scan_eco SCAN_SIM_OUT="build/scan_eco/sim/$level" \
+    bash scripts/scan_shift_sim.sh "$level"
+done
+for mode in func shift; do
+  for corner in slow fast; do
+    step "flat_eco_${mode}_$corner" env MODE="$mode" CORNER="$corner" BUILD_DIR=build/eco \
+      SIGNOFF_DIR="$eco_signoff" SDC_DIR=eco sta -no_init -exit scripts/flat_timing.tcl
+  done
+done
+step clock_skew_eco env BUILD_DIR=build/eco SIGNOFF_DIR="$eco_signoff" SDC_DIR=eco \
+  sta -no_init -exit scripts/clock_skew.tcl
+
+# ----------------------------------------------------------------------
+# Hand-off views of both revisions
+# ----------------------------------------------------------------------
+step handoff make handoff
+step handoff_views_bad bash scripts/handoff_views_bad.sh build/handoff/base
+
 finish_steps

@@ -83,16 +83,18 @@ name  = "fakeram7_64x28"
 model = ["rtl/sim/fakeram7_64x28.sv"]
 
 [[macro]]
-name = "sfe_slice"
-lef  = "build/eco/sfe_slice/abstract/sfe_slice.lef"
-gds  = "build/eco/sfe_slice/6_final.gds"
-lib  = { slow = "build/eco/sfe_slice/abstract/sfe_slice_slow.lib", typical = "build/eco/sfe_slice/abstract/sfe_slice_typical.lib", fast = "build/eco/sfe_slice/abstract/sfe_slice_fast.lib" }
+name   = "sfe_slice"
+lef    = "build/eco/sfe_slice/abstract/sfe_slice.lef"
+gds    = "build/eco/sfe_slice/6_final.gds"
+report = "build/signoff_eco/sfe_slice/report.json"
+lib    = { slow = "build/eco/sfe_slice/abstract/sfe_slice_slow.lib", typical = "build/eco/sfe_slice/abstract/sfe_slice_typical.lib", fast = "build/eco/sfe_slice/abstract/sfe_slice_fast.lib" }
 
 [[macro]]
-name = "sfe_update"
-lef  = "build/eco/sfe_update/abstract/sfe_update.lef"
-gds  = "build/eco/sfe_update/6_final.gds"
-lib  = { slow = "build/eco/sfe_update/abstract/sfe_update_slow.lib", typical = "build/eco/sfe_update/abstract/sfe_update_typical.lib", fast = "build/eco/sfe_update/abstract/sfe_update_fast.lib" }
+name   = "sfe_update"
+lef    = "build/eco/sfe_update/abstract/sfe_update.lef"
+gds    = "build/eco/sfe_update/6_final.gds"
+report = "build/signoff_eco/sfe_update/report.json"
+lib    = { slow = "build/eco/sfe_update/abstract/sfe_update_slow.lib", typical = "build/eco/sfe_update/abstract/sfe_update_typical.lib", fast = "build/eco/sfe_update/abstract/sfe_update_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Asynchronous inputs
