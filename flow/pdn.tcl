@@ -65,7 +65,10 @@ if {$level ne "sfe_top"} {
         -cells $memory_masters -halo {1.0 1.0 1.0 1.0}
     add_pdn_stripe -grid memories -layer M5 -width $memory_m5_width -spacing $memory_m5_space \
         -pitch $memory_m5_pitch -offset 1.0
-    add_pdn_connect -grid memories -layers {M4 M5}
+    # At most two cuts a crossing: with wider straps pdngen drew a 1 x 5
+    # array whose M4 patch (0.312 x 0.096 um) breaks M4.W.3 where the
+    # black-box memory has no bar of its own in the GDS.
+    add_pdn_connect -grid memories -layers {M4 M5} -max_columns 2
     add_pdn_connect -grid memories -layers {M5 M6}
 } else {
     # ------------------------------------------------------------------
