@@ -19,8 +19,10 @@ placement- and tree-stage views of the slice, and are no sign-off
 figures. Runs S7, U8 and T3 used the same RTL and the flow of the
 commits named in physical_round5.rst, and run T4 the flow of the commit
 that added physical_round6.rst; S8t is a scratch run of the slice's tree
-stage with a change that no commit holds yet. The record of each run is named in
-the last column.
+stage with a change that no commit holds yet. Runs X2 and X2b ran the
+ECO scripts of commit 14b5a85 on the base of S7, U8 and T4. Runs S9, U9
+to U11, T5 and T5r used the flow of commit ad81b23. The record of each
+run is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -416,3 +418,83 @@ the last column.
      - 0 markers
      - 326 instances changed (1.43%); error bus on the south edge
      - eco_round1.rst
+   * - X2
+     - sfe_top ECO
+     - ECO routed (eco-all)
+     - +4.0
+     - 0
+     - +5.1
+     - --
+     - 0 markers
+     - 383 instances changed (1.68%); 60 hold buffers on the data side; 0 of 583 clock nets differ
+     - eco_round2.rst
+   * - X2b
+     - sfe_top ECO
+     - ECO routed (eco-all)
+     - +4.0
+     - 0
+     - +5.1
+     - --
+     - 0 markers
+     - 384 instances changed (1.68%); shared routing steps of ad81b23
+     - eco_round2.rst
+   * - S9
+     - sfe_slice
+     - whole sign-off
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - 81,345 cells, 48.1%; SIGNOFF PASS; IR 0.56%; clk skew 34.9 ps
+     - physical_round7.rst
+   * - U9
+     - sfe_update
+     - whole sign-off
+     - +26.1
+     - 0
+     - +12.6
+     - none
+     - pass
+     - 9,043 cells, 52.2%; IR 1.01% on the old feed points, open
+     - physical_round7.rst
+   * - U10
+     - sfe_update
+     - sign-off, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - IR 0.76% VDD, 0.75% VSS on the regenerated feed points
+     - physical_round7.rst
+   * - U11
+     - sfe_update
+     - whole sign-off
+     - +26.1
+     - 0
+     - +12.6
+     - none
+     - pass
+     - 9,043 cells, 52.2%; SIGNOFF PASS; IR 0.76%
+     - physical_round7.rst
+   * - T5
+     - sfe_top
+     - whole sign-off
+     - +31.1
+     - 0
+     - +10.6
+     - none
+     - 56 (M4.W.3)
+     - 22,843 cells, 84.4%; SIGNOFF FAIL on DRC alone, 28 checks pass; IR 1.48%
+     - physical_round7.rst
+   * - T5r
+     - sfe_top
+     - routed (repeat)
+     - +31.1
+     - 0
+     - +10.6
+     - none
+     - --
+     - second build of T5's commit in another worktree; every database byte-identical to T5
+     - physical_round7.rst

@@ -1,46 +1,46 @@
 name,figure,value
 sfe_slice,bench_latency_cycles,10
 sfe_slice,bench_samples_per_cycle,32
-sfe_slice,cell_area_um2,10048.3
+sfe_slice,cell_area_um2,10042.7
 sfe_slice,core_area_um2,22193.7
 sfe_slice,die_area_um2,22844.2
 sfe_slice,excepted_endpoints,324
 sfe_slice,exceptions,12
-sfe_slice,hold_slack_ns,0.006346
+sfe_slice,hold_slack_ns,0.005273
 sfe_slice,max_delays_ns,0.941
 sfe_slice,period_ns,0.941
-sfe_slice,power_mw,49.4246
-sfe_slice,setup_slack_ns,0.008056
+sfe_slice,power_mw,49.4182
+sfe_slice,setup_slack_ns,0.009235
 sfe_slice,synth_cells,71332
 sfe_slice,timed_endpoints,22500
-sfe_slice,wire_length_um,412916
+sfe_slice,wire_length_um,413211
 sfe_top,bench_latency_cycles,10
 sfe_top,bench_samples_per_cycle,32
-sfe_top,cell_area_um2,1736.38
+sfe_top,cell_area_um2,1737.82
 sfe_top,core_area_um2,114946
 sfe_top,die_area_um2,116871
 sfe_top,excepted_endpoints,364
 sfe_top,exceptions,16
-sfe_top,hold_slack_ns,0.008113
+sfe_top,hold_slack_ns,0.010596
 sfe_top,max_delays_ns,0.941
 sfe_top,period_ns,0.941
-sfe_top,power_mw,223.383
-sfe_top,setup_slack_ns,0.0401
+sfe_top,power_mw,223.472
+sfe_top,setup_slack_ns,0.031079
 sfe_top,synth_cells,4746
 sfe_top,timed_endpoints,11226
-sfe_top,wire_length_um,194118
+sfe_top,wire_length_um,194438
 sfe_update,bench_latency_cycles,10
 sfe_update,bench_samples_per_cycle,32
-sfe_update,cell_area_um2,1342.32
+sfe_update,cell_area_um2,1338.72
 sfe_update,core_area_um2,3254.98
 sfe_update,die_area_um2,3606.87
 sfe_update,excepted_endpoints,332
 sfe_update,exceptions,12
-sfe_update,hold_slack_ns,0.010897
+sfe_update,hold_slack_ns,0.012632
 sfe_update,max_delays_ns,0.941
 sfe_update,period_ns,0.941
-sfe_update,power_mw,16.9789
-sfe_update,setup_slack_ns,0.027994
+sfe_update,power_mw,17.0096
+sfe_update,setup_slack_ns,0.026112
 sfe_update,synth_cells,7955
 sfe_update,timed_endpoints,7356
-sfe_update,wire_length_um,46276.8
+sfe_update,wire_length_um,46251.2

@@ -14,45 +14,44 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T4">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T5">
 
-*The top level routed with its five partitions, north at the top (run T4).*
+*The top level routed with its five partitions, north at the top (run T5).*
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures (runs S7, U8 and T4, `runs/physical_round5.rst` and
-`runs/physical_round6.rst`). The slice and the update engine were taken
-by make from their round-four routed databases through the repair stage
-after routing, with the flow of commit d090b70; the top was rebuilt by
-make from its tree stage with the flow of the commit that added
-`runs/physical_round6.rst`. The RTL is that of commit f72bb03. Each level was
-signed off whole by `signoff run --record`, the top after the
-partitions' runs. The slice is signed off (SIGNOFF PASS); the top passes every check but
-`levels`, which stays open while the update engine's own run is open on
-its IR row.
+figures: runs S9 (slice), U11 (update engine) and T5 (top), all built by
+make with the flow of commit ad81b23 and the RTL of commit f72bb03, and
+recorded in `runs/physical_round7.rst`. The slice was rebuilt from its
+tree stage, the update engine from its grid stage and the top from its
+floorplan. Each level was signed off whole by `signoff run --record`,
+the top after the partitions' runs. The slice and the update engine are
+signed off; the top is not, because its DRC fails on a via shape that the
+update engine's new grid drew (see Open). A second build of the top from
+the same commit (run T5r) gave the same database at every stage.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +8.1 ps | +28.0 ps | +40.1 ps (T3: +18.7 ps) | sign-off S7, U8, T4 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +6.3 ps | +10.9 ps | +8.1 ps at FF (T3: +0.4 ps) | sign-off S7, U8, T4 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +26.1 ps | +31.1 ps | sign-off S9, U11, T5 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.6 ps at FF | +10.6 ps at FF | sign-off S9, U11, T5 |
 | Throughput | 32 samples a cycle | | | 32 | bench on the RTL of f72bb03 |
 | Latency, port to port | at most 13 cycles | | | 10 | bench on the RTL of f72bb03 |
 | Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | R3, f72bb03 |
-| Standard cells, routed | | 81,387 | 9,089 | 22,853 | S7, U8, T4 |
-| Utilization, routed | 48% | 48.2% (46.6% placed) | 52.4% (48.9% placed) | 84.4% (partitions as macros) | utilization.tcl on S7, U8, T3 (T4: 84.4% in its final report) |
-| SLVT share, routed | at most 35% | 17.2% | 4.7% | 5.5% | check_vt_share.tcl on S7, U8, T3 |
+| Standard cells, routed | | 81,345 | 9,043 | 22,843 | S9, U11, T5 |
+| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.4% routed), partitions as macros | utilization.tcl on S9, U11, T5 |
+| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S9, U11, T5 |
+| SLVT share, routed | at most 35% | 17.5% | 4.7% | 6.6% | check_vt_share.tcl on S9, U11, T5 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
-| Die | strip about 5:1 | 139.2 x 164.2 um | 139.2 x 25.9 um | 159.1 x 734.4 um (4.6:1) | C3 |
-| Top port registers around their mean | 30 ps | | | 25.1 ps at SS, 17.4 ps at FF, flat (1,219 registers) | clock_skew.tcl on the S7, U8, T4 parasitics |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +8.1 / +187.3 ps, hold +27.0 / +4.0 ps at SS / FF; shift: setup +238.0 / +488.5 ps, hold +33.6 / +6.3 ps at SS / FF; 0 unannotated drivers with loads | flat_timing.tcl on the S7, U8, T4 parasitics |
-| Clock skew, flat | 100 ps, edge registers 30 ps | | | 54.0 ps at SS, 57.4 ps at FF; edge registers up to 31.8 ps off at SS (10 of 1,723 over 30 ps) and 33.7 ps at FF (31 over); T3: 316 and 733 over | clock_skew.tcl on the S7, U8, T4 parasitics |
-| Clock pin slew at TT | 60 ps | 57.9 ps | pass | pass | sign-off |
-| Slew | 320 ps | 265.1 ps at FF | pass | pass | sign-off |
-| Static IR drop | 1% partition, 2% top | 0.70% VDD, 0.61% VSS | 1.82% (0.61% at the specified bank power) | 1.38% VDD, 1.90% VSS | sign-off S7, U8, T4 |
-| DRC and LVS | clean | pass | pass | pass | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS: 27 checks pass | OPEN: 26 checks pass, IR open | OPEN: 28 checks pass; levels open on the update engine's OPEN run | sign-off S7, U8, T4 |
-| ECO revision | 3% of instances, both revisions signed off | 0 changed | 0 changed | 1.43% changed; error bus +4.0 ps at SS (471 ps), hold -4.4 ps at FF on four paths; not signed off | X1, `runs/eco_round1.rst` |
+| Top port registers around their mean | 30 ps | | | 27.1 ps at SS, 19.3 ps at FF, flat (1,219 registers) | clock_skew.tcl on the S9, U11, T5 parasitics |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +177.1 ps, hold +27.7 / +3.1 ps at SS / FF; shift: setup +226.4 / +481.0 ps, hold +34.5 / +4.0 ps at SS / FF | flat_timing.tcl on the S9, U11, T5 parasitics |
+| Clock skew, flat | 100 ps; edge registers 30 ps | | | 66.0 ps at SS, 49.5 ps at FF; edge registers: 2 of 1,723 over 30 ps at SS (worst 34.3 ps), none at FF (worst 29.8 ps); T4: 10 and 31 over | clock_skew.tcl on the S9, U11, T5 parasitics |
+| Clock pin slew at TT | 60 ps | pass | pass | pass | sign-off |
+| Slew | 320 ps | 268.1 ps at SS | 222.5 ps at SS | pass | sign-off |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.76% VDD, 0.75% VSS (U8: 1.82%) | 1.48% VDD, 1.44% VSS; with the update engine 2.24% and 2.19% | sign-off S9, U11, T5 |
+| DRC and LVS | clean | pass | pass | DRC fails: 56 markers of M4.W.3 at the update engine's bank vias; LVS passes | sign-off |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | FAIL: 28 checks pass, DRC fails (see Open) | sign-off S9, U11, T5 |
+| ECO revision | 3% of instances, both revisions signed off | 0 changed | 0 changed | X2 on the base of S7, U8, T4: 384 instances changed (1.68%), error bus +4.0 ps at SS (471 ps), hold +5.1 ps at FF, 0 of 583 clock nets differ, sign-off timing group PASS; no whole sign-off yet | X2, `runs/eco_round2.rst` |
 
 ## Status
 
@@ -62,7 +61,8 @@ reason from a report, a review or a failing test.
 Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design
-  review table (`doc/design_review.rst`, R1 to R17) and integration notes.
+  review table (`doc/design_review.rst`, R1 to R17) and integration notes
+  (`doc/integration.rst`).
 - Bit-exact reference model (`model/`) with 94 tests, and impulse cases
   generated from it (`tests/cases/`).
 - Full RTL of every level at `TAPS` = 16, and the self-checking testbench
@@ -73,71 +73,78 @@ Closed:
   synthesis, scan-flop replacement, floorplan, power grid, placement
   with scan stitching, clock trees, routing, a repair stage after
   detailed routing (slew, clock pin slew and hold on extracted
-  parasitics, with incremental routing of the touched nets), a threshold
-  ECO stage and the final database.
-- The slice is signed off: SIGNOFF PASS, 27 checks (run S7).
+  parasitics, with incremental routing of the touched nets and their
+  neighbours), a threshold ECO stage and the final database.
+- The slice (run S9) and the update engine (run U11) are signed off:
+  SIGNOFF PASS, 28 checks each.
+- The update engine's static IR drop: 0.76% VDD and 0.75% VSS against
+  1% (1.82% and 1.57% in run U8), from a denser M6 grid (2.7 um pitch)
+  and wider, twice as dense M5 straps over the banks. Sign-off draws
+  3.39 mW a bank, the specification's 0.5 mW plus the bank view's clock
+  energy, and the grid is sized for that.
+- Each memory's clock pins hang on a leaf buffer of their own. The
+  slice's skew at the tree stage fell from 48.7 to 33.0 ps at SS, and
+  the partition edge registers over 30 ps from 10 to 2 at SS and from
+  31 to 0 at FF.
+- The top repeats: a second build from the same commit in another
+  worktree (run T5r) gave byte-identical databases at every stage, from
+  synthesis to the final database. The earlier difference between two
+  builds came from `optimize_mirroring` after the tree, which flipped a
+  different cell or two from run to run, and is no longer run there.
+  Thread counts and the placement density are pinned in the Makefile.
 - Partition views: one corner a session, extracted with via resistances
   as sign-off extracts and read back, with the measured clock insertion
   beside each view; the top's trees are balanced to it.
-- The top's supply mesh (M8 and M9 straps of 1.9 um, 4.6 um apart) and
-  its bump feed points, regenerated from the grid; error-bus repeaters at
-  most 80 um apart; one tie cell a constant pin.
 - Scan: chains stitched by location within one clock domain and one
   partition, 42 chains in all, none ending on a synchronizer's first
   stage; a shift simulation pushes a pattern through every chain.
 - Own checks, each seen to fail on a bad input: floorplan and scan
   targets with channel widths, SLVT share, utilization placed and routed,
   four-state simulation after reset, scan shift, flat timing and clock
-  skew across the hierarchy, and the ECO count.
-- The top's partition clock branches meet the top's mean at both
-  corners, padded with a mix of two delay cells when the tree is drawn
-  and again after routing. Flat timing passes at SS and FF in both
-  modes, and flat skew fell from 81.0 to 54.0 ps at SS (run T4,
-  `runs/physical_round6.rst`).
-- A clean checkout rebuilds the partitions bit for bit: every stage's
-  database of the slice and the update engine from `make signoff` in a
-  fresh worktree at commit 1c02725 has the same sha256 as the working
-  build's.
+  skew across the hierarchy, the ECO count with its clock-net
+  comparison, and the hand-off manifest.
+- Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty at
+  SS, TT and FF, netlist, SPEF by corner, SDC by mode and routed
+  database for both revisions, with a manifest of commands and checksums.
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Top: SIGNOFF OPEN with 28 checks passed (run T4); only `levels` is
-  open, on the update engine's run.
-- Update engine: IR as before. Sign-off adds the memory views' clock
-  energy to the locked macro power, so the update engine's banks draw
-  3.39 mW where the specification gives 0.5 mW
-  (`runs/update_signoff_r3.rst`); 1.82% VDD against 1%. The top's check
-  `levels` stays open while this run says OPEN.
-- Clock skew across the hierarchy: 10 of 1,723 partition edge registers
-  at SS (worst 31.8 ps) and 31 at FF (worst 33.7 ps) lie more than 30 ps
-  from the top registers they talk to. They are each slice's
-  `in_data_q` registers on the leaf that also clocks a history memory,
-  about 25 ps after the slice's mean. A leaf of their own for the
-  memories' clock pins needs a new route of the slice and the top
-  (`runs/physical_round6.rst`). Flat skew (54.0 and 57.4 ps) and the
-  top's port registers pass.
-- `make signoff` from a clean checkout ran end to end in a fresh
-  worktree at commit 1c02725 (the flow of run T3) in 5 h 40 min: every
-  level to GDS, the three sign-offs whole (slice SIGNOFF PASS, update
-  engine and top SIGNOFF OPEN on their pending rows) and every own
-  check, with 27 steps passed and 3 failed (flat timing at FF in both
-  modes and clock skew, the misses that run T4's flow answers but for
-  the edge registers). It has not yet been repeated on the flow of T4
-  (`runs/physical_round6.rst`).
+- Top: SIGNOFF FAIL in run T5 on DRC alone (28 checks pass). The
+  rule M4.W.3 (no vertical M4 edge of an even multiple of the minimum
+  width) marks 56 edges at the update engine's banks. The wider M5
+  straps over the banks made pdngen draw 1 x 5 via arrays whose M4
+  patch is 0.312 x 0.096 um; the banks are black boxes without a GDS,
+  so the patch stands alone in the top's GDS and its 96 nm ends break
+  the rule. The update engine's own run sampled 36 of its 45 windows and
+  saw none. `flow/pdn.tcl` now limits those vias to two cuts, the 1 x 2
+  via that the slice's memories use (M4 patch 0.104 x 0.024 um); the IR
+  analysis on that grid reads 0.80% VDD and 0.78% VSS. The update engine
+  and the top are to be rebuilt and signed off on it (run U12 below).
+- Clock skew across the hierarchy: 2 of 1,723 partition edge registers
+  at SS lie more than 30 ps from the top registers they talk to (worst
+  34.3 ps), none at FF (29.8 ps). They are the slices' reset input
+  registers against the top's reset registers, which sit mid-channel on
+  an inner leaf about 14 ps after the top's mean; the top's own leaves
+  spread over 59 ps at SS (`runs/physical_round7.rst`). Flat skew
+  (66.0 and 49.5 ps) and the top's port registers pass.
+- `make signoff` from a clean checkout has not been run on this flow;
+  the last one ran at commit 1c02725 (the flow of run T3).
+- The ECO revision has not been rebuilt on the new base nor signed off
+  whole; `make signoff` now builds and signs it off after the base.
+  Holding the clock nets as special wires during its route
+  (`eco/clock_hold.tcl`) stops the top's route with DRT-1231 and is off;
+  the clock nets came out identical to the base's without it.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
-- The ECO revision (south error bus at 471 ps, east outputs at 489 ps)
-  has a first pass (`eco/`, `make eco-all`, run X1): the error bus meets
-  its budget by 4.0 ps at SS with 326 instances changed at the top
-  (1.43%), but hold at FF misses by up to 4.4 ps on four paths whose
-  clock leaf wires the incremental route moved. The revision has no
-  sign-off run yet, and `make signoff` does not build it.
+- CI takes about 30 minutes against an aim of 20. The slice's global
+  placement alone takes about 16 minutes and does not speed up with
+  more threads; the other steps now run beside it.
 - Eight survivors of the mutation draws (two at the top, four in the
   update engine, two in the slice) change nothing at the ports within
   the specified timing, by reading of the RTL against the
-  specification; `tb/README.rst` gives the reason for each. Three more
-  are now caught by new checks in the testbench.
+  specification; `tb/README.rst` gives the reason for each.
 
+## Build and test
 ## Build and test
 
 The project needs the installed `signoff` command (the project's sign-off;
@@ -152,9 +159,10 @@ pytest for the model's tests.
 | `make bench` | the testbench on RTL with Verilator |
 | `make place-all` | every level from RTL through placement, in `build/` |
 | `make final-all` | every level to routed database and GDS |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks, outside CI |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each and the own checks, then the ECO revision, its sign-off and checks, and the hand-off views, outside CI |
 | `make sfe_update-final` | one level to GDS (stages synth, floorplan, pdn, place, cts, route, repair, final) |
 | `make eco-all` | the ECO revision of every level from the base's routed databases, with its timing and instance counts (`eco/README.rst`) |
+| `make handoff` | the hand-off views of both revisions and their manifests in `build/handoff/`, from the routed databases, abstracts and ECO outputs as they stand (integration notes, section 7) |
 | `python3 -m pytest model` | the reference model's tests |
 
 Each flow stage writes a checkpoint in `build/<level>/` and reruns when the
