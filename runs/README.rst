@@ -498,3 +498,13 @@ run is named in the last column.
      - --
      - second build of T5's commit in another worktree; every database byte-identical to T5
      - physical_round7.rst
+   * - U12
+     - sfe_update
+     - whole sign-off
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - 9,039 cells, 52.2%; SIGNOFF PASS; IR 0.80%; two cuts a bank via (flow of d8fc058)
+     - physical_round7.rst

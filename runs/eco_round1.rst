@@ -58,6 +58,10 @@ Update      9,093    0      0        0        0
   wiring, though not its cells, differs from the base. The cells on those
   paths have no RVT view to swap to. The route must hold the clock wires
   as they are, or the paths need hold buffers that the count allows.
+  This cause was wrong. A later comparison of X1's DEF with the base's
+  found every clock net of the top routed as before. The clock arrived
+  later because the moved error bus loaded the east trunk of ``clk``
+  beside it (``eco_round2.rst``).
 - No sign-off run, flat timing or partition timing was made on the
   revision, and ``make signoff`` does not yet build it.
 - A guard that stops ``eco/sfe_top.tcl`` on a database that already holds

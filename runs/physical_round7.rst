@@ -188,6 +188,19 @@ limits the banks' vias to two cuts. Sign-off's IR script on run U11's
 layout with that grid read 0.80% VDD and 0.78% VSS (0.76% and 0.75% with
 five cuts). Run U12 rebuilds the update engine on it.
 
+The update engine's own DRC takes the banks' LEF pins as their layout
+(its note reads "black boxes with no layout, taken as their LEF pins:
+fakeram7_64x28"), so there the patch merges with the bar. Three more
+draws of its windows (``--seed`` 1 to 3) on U11's GDS passed DRC as
+well. At the top the banks lie inside the update engine's GDS and get no
+such pins, which is why only the top saw the markers.
+
+Run U12 rebuilt the update engine from its grid stage with the two-cut
+vias and signed it off whole: SIGNOFF PASS, setup +24.8 ps at SS, hold
++12.1 ps at FF, IR 0.80% VDD and 0.78% VSS, 9,039 cells. The top is
+rebuilt on U12's views as run T6; its sign-off had not run when this
+record was written.
+
 The top's drop and the update engine's add to 2.24% on VDD and 2.19% on
 VSS, within 3%. Run T4's top read 1.38% and 1.90%; the engine's denser
 M6 pins take more of the top's M7 current.
@@ -246,6 +259,8 @@ branches already are.
   takes about six hours, more than was left of the working session after
   the rebuilds. The working build's partition stages up to placement
   come from earlier runs of the same scripts, whose stamps match.
+- The top is not signed off. T5 fails DRC on the bank vias that U12
+  corrects, and the top built on U12 (T6) has not been signed off.
 - The edge-register rule misses by 4.3 ps at SS on two registers, as
   described above; ``signoff/pending`` keeps the row.
 - The repeat test covered the top only. The partitions' repeat rests on

@@ -31,16 +31,16 @@ sfe_top,timed_endpoints,11226
 sfe_top,wire_length_um,194438
 sfe_update,bench_latency_cycles,10
 sfe_update,bench_samples_per_cycle,32
-sfe_update,cell_area_um2,1338.72
+sfe_update,cell_area_um2,1338.43
 sfe_update,core_area_um2,3254.98
 sfe_update,die_area_um2,3606.87
 sfe_update,excepted_endpoints,332
 sfe_update,exceptions,12
-sfe_update,hold_slack_ns,0.012632
+sfe_update,hold_slack_ns,0.012073
 sfe_update,max_delays_ns,0.941
 sfe_update,period_ns,0.941
-sfe_update,power_mw,17.0096
-sfe_update,setup_slack_ns,0.026112
+sfe_update,power_mw,17.0072
+sfe_update,setup_slack_ns,0.0248
 sfe_update,synth_cells,7955
 sfe_update,timed_endpoints,7356
-sfe_update,wire_length_um,46251.2
+sfe_update,wire_length_um,46243.2

@@ -21,36 +21,38 @@ the `sfe_top`, with 12 memories.
 ## Targets and results
 
 The table compares the specification's targets with the latest measured
-figures: runs S9 (slice), U11 (update engine) and T5 (top), all built by
-make with the flow of commit ad81b23 and the RTL of commit f72bb03, and
-recorded in `runs/physical_round7.rst`. The slice was rebuilt from its
-tree stage, the update engine from its grid stage and the top from its
-floorplan. Each level was signed off whole by `signoff run --record`,
-the top after the partitions' runs. The slice and the update engine are
-signed off; the top is not, because its DRC fails on a via shape that the
-update engine's new grid drew (see Open). A second build of the top from
-the same commit (run T5r) gave the same database at every stage.
+figures: runs S9 (slice) and T5 (top), built by make with the flow of
+commit ad81b23, and run U12 (update engine), rebuilt from its grid stage
+with the flow of commit d8fc058, which limits the vias onto its banks to
+two cuts. The RTL is that of commit f72bb03, and the runs are recorded in
+`runs/physical_round7.rst`. Each level was signed off whole by
+`signoff run --record`, the top after the partitions' runs. The slice
+and the update engine are signed off. The top is not: run T5, built on
+the update engine of run U11, failed DRC on the via shape that U12
+corrects, and the top has not yet been rebuilt and signed off on U12. A
+second build of the top from the same commit (run T5r) gave the same
+database at every stage.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +26.1 ps | +31.1 ps | sign-off S9, U11, T5 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.6 ps at FF | +10.6 ps at FF | sign-off S9, U11, T5 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +31.1 ps | sign-off S9, U12, T5 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +10.6 ps at FF | sign-off S9, U12, T5 |
 | Throughput | 32 samples a cycle | | | 32 | bench on the RTL of f72bb03 |
 | Latency, port to port | at most 13 cycles | | | 10 | bench on the RTL of f72bb03 |
 | Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | R3, f72bb03 |
-| Standard cells, routed | | 81,345 | 9,043 | 22,843 | S9, U11, T5 |
-| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.4% routed), partitions as macros | utilization.tcl on S9, U11, T5 |
-| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S9, U11, T5 |
-| SLVT share, routed | at most 35% | 17.5% | 4.7% | 6.6% | check_vt_share.tcl on S9, U11, T5 |
+| Standard cells, routed | | 81,345 | 9,039 | 22,843 | S9, U12, T5 |
+| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.4% routed), partitions as macros | utilization.tcl on S9, U12, T5 |
+| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S9, U12, T5 |
+| SLVT share, routed | at most 35% | 17.5% | 4.8% | 6.6% | check_vt_share.tcl on S9, U12, T5 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
 | Top port registers around their mean | 30 ps | | | 27.1 ps at SS, 19.3 ps at FF, flat (1,219 registers) | clock_skew.tcl on the S9, U11, T5 parasitics |
 | Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +177.1 ps, hold +27.7 / +3.1 ps at SS / FF; shift: setup +226.4 / +481.0 ps, hold +34.5 / +4.0 ps at SS / FF | flat_timing.tcl on the S9, U11, T5 parasitics |
 | Clock skew, flat | 100 ps; edge registers 30 ps | | | 66.0 ps at SS, 49.5 ps at FF; edge registers: 2 of 1,723 over 30 ps at SS (worst 34.3 ps), none at FF (worst 29.8 ps); T4: 10 and 31 over | clock_skew.tcl on the S9, U11, T5 parasitics |
 | Clock pin slew at TT | 60 ps | pass | pass | pass | sign-off |
-| Slew | 320 ps | 268.1 ps at SS | 222.5 ps at SS | pass | sign-off |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.76% VDD, 0.75% VSS (U8: 1.82%) | 1.48% VDD, 1.44% VSS; with the update engine 2.24% and 2.19% | sign-off S9, U11, T5 |
+| Slew | 320 ps | 268.1 ps at SS | 222.5 ps at SS (U11) | 230.9 ps at SS | sign-off |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS (U8: 1.82%) | 1.48% VDD, 1.44% VSS; with the update engine 2.28% and 2.22% | sign-off S9, U12, T5 |
 | DRC and LVS | clean | pass | pass | DRC fails: 56 markers of M4.W.3 at the update engine's bank vias; LVS passes | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | FAIL: 28 checks pass, DRC fails (see Open) | sign-off S9, U11, T5 |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | FAIL: 28 checks pass, DRC fails (see Open) | sign-off S9, U12, T5 |
 | ECO revision | 3% of instances, both revisions signed off | 0 changed | 0 changed | X2 on the base of S7, U8, T4: 384 instances changed (1.68%), error bus +4.0 ps at SS (471 ps), hold +5.1 ps at FF, 0 of 583 clock nets differ, sign-off timing group PASS; no whole sign-off yet | X2, `runs/eco_round2.rst` |
 
 ## Status
@@ -75,11 +77,11 @@ Closed:
   detailed routing (slew, clock pin slew and hold on extracted
   parasitics, with incremental routing of the touched nets and their
   neighbours), a threshold ECO stage and the final database.
-- The slice (run S9) and the update engine (run U11) are signed off:
-  SIGNOFF PASS, 28 checks each.
-- The update engine's static IR drop: 0.76% VDD and 0.75% VSS against
-  1% (1.82% and 1.57% in run U8), from a denser M6 grid (2.7 um pitch)
-  and wider, twice as dense M5 straps over the banks. Sign-off draws
+- The slice (run S9) and the update engine (runs U11 and U12) are
+  signed off: SIGNOFF PASS, 28 checks each.
+- The update engine's static IR drop: 0.80% VDD and 0.78% VSS against
+  1% (run U12; 1.82% and 1.57% in run U8), from a denser M6 grid
+  (2.7 um pitch) and wider, twice as dense M5 straps over the banks. Sign-off draws
   3.39 mW a bank, the specification's 0.5 mW plus the bank view's clock
   energy, and the grid is sized for that.
 - Each memory's clock pins hang on a leaf buffer of their own. The
@@ -117,9 +119,10 @@ Open (each with its figure in `signoff/pending` or the run records):
   so the patch stands alone in the top's GDS and its 96 nm ends break
   the rule. The update engine's own run sampled 36 of its 45 windows and
   saw none. `flow/pdn.tcl` now limits those vias to two cuts, the 1 x 2
-  via that the slice's memories use (M4 patch 0.104 x 0.024 um); the IR
-  analysis on that grid reads 0.80% VDD and 0.78% VSS. The update engine
-  and the top are to be rebuilt and signed off on it (run U12 below).
+  via that the slice's memories use (M4 patch 0.104 x 0.024 um). Run U12
+  rebuilt the update engine on it (SIGNOFF PASS, IR 0.80% VDD and 0.78%
+  VSS). The top is being rebuilt on U12 (run T6) and has no sign-off run
+  on it yet.
 - Clock skew across the hierarchy: 2 of 1,723 partition edge registers
   at SS lie more than 30 ps from the top registers they talk to (worst
   34.3 ps), none at FF (29.8 ps). They are the slices' reset input
