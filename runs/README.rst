@@ -508,3 +508,13 @@ run is named in the last column.
      - pass
      - 9,039 cells, 52.2%; SIGNOFF PASS; IR 0.80%; two cuts a bank via (flow of d8fc058)
      - physical_round7.rst
+   * - T6
+     - sfe_top
+     - final (flow figures)
+     - +31.9
+     - 0
+     - +12.0
+     - none
+     - 0 markers
+     - 22,825 cells, 84.4%; built on U12's views; no sign-off run yet
+     - physical_round7.rst

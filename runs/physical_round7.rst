@@ -198,8 +198,10 @@ such pins, which is why only the top saw the markers.
 Run U12 rebuilt the update engine from its grid stage with the two-cut
 vias and signed it off whole: SIGNOFF PASS, setup +24.8 ps at SS, hold
 +12.1 ps at FF, IR 0.80% VDD and 0.78% VSS, 9,039 cells. The top is
-rebuilt on U12's views as run T6; its sign-off had not run when this
-record was written.
+rebuilt on U12's views as run T6. By the flow's own extraction it reads
+setup +31.9 ps at SS and hold +12.0 ps at FF on 22,825 cells, with no
+router marker (154 cells added in its repair stage). Its sign-off has
+not run.
 
 The top's drop and the update engine's add to 2.24% on VDD and 2.19% on
 VSS, within 3%. Run T4's top read 1.38% and 1.90%; the engine's denser

@@ -29,9 +29,9 @@ two cuts. The RTL is that of commit f72bb03, and the runs are recorded in
 `signoff run --record`, the top after the partitions' runs. The slice
 and the update engine are signed off. The top is not: run T5, built on
 the update engine of run U11, failed DRC on the via shape that U12
-corrects, and the top has not yet been rebuilt and signed off on U12. A
-second build of the top from the same commit (run T5r) gave the same
-database at every stage.
+corrects, and the top rebuilt on U12 (run T6) has not yet been signed
+off. A second build of the top from the same commit (run T5r) gave the
+same database at every stage.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
@@ -121,8 +121,9 @@ Open (each with its figure in `signoff/pending` or the run records):
   saw none. `flow/pdn.tcl` now limits those vias to two cuts, the 1 x 2
   via that the slice's memories use (M4 patch 0.104 x 0.024 um). Run U12
   rebuilt the update engine on it (SIGNOFF PASS, IR 0.80% VDD and 0.78%
-  VSS). The top is being rebuilt on U12 (run T6) and has no sign-off run
-  on it yet.
+  VSS). The top rebuilt on U12 (run T6) reads setup +31.9 ps and hold
+  +12.0 ps at FF by the flow's extraction, with no router marker, and
+  has no sign-off run yet.
 - Clock skew across the hierarchy: 2 of 1,723 partition edge registers
   at SS lie more than 30 ps from the top registers they talk to (worst
   34.3 ps), none at FF (29.8 ps). They are the slices' reset input
