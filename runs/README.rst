@@ -518,3 +518,13 @@ run is named in the last column.
      - 0 markers
      - 22,825 cells, 84.4%; built on U12's views; no sign-off run yet
      - physical_round7.rst
+   * - X3
+     - sfe_top ECO
+     - ECO routed (eco-all)
+     - +11.6
+     - 0
+     - +5.3
+     - --
+     - 0 markers
+     - on the base of S9, U11, T5: 323 instances changed (1.41%); 0 of 585 clock nets differ; not signed off
+     - eco_round2.rst
