@@ -205,3 +205,13 @@ Clock nets changed (top)   0 of 583        0 of 583
   on the revision, and ``make signoff`` does not build it. Sign-off's
   timing group ran on X2 only, not on X2b.
 - Setup at SS still has only 4.0 ps on the error bus, as in X1.
+
+Run X3
+======
+
+``make eco-all`` ran the same scripts on the base of runs S9, U11 and T5.
+The error bus met its 471 ps with +11.6 ps at SS, hold read +5.3 ps at
+FF, 323 of the top's 22,848 instances changed (1.41%), and 0 of its 585
+clock nets differed from the base (``eco_timing.txt``, ``eco_count.txt``).
+The partitions changed nothing. X3 was not signed off, because T5's own
+sign-off failed DRC on the update engine's bank vias.
