@@ -22,10 +22,18 @@ levels=(sfe_slice sfe_update sfe_top)
 partitions=(sfe_slice sfe_update)
 
 # Shares of the 15 cores. A flow stage takes 4 threads and a detailed
-# route 8. A partition's sign-off is set by its mutant run, which takes
-# the same time at 3 jobs as at more; a top's by its DRC.
-part_jobs=${SIGNOFF_PART_JOBS:-3}
-top_jobs=${SIGNOFF_TOP_JOBS:-7}
+# route 8. A sign-off run's length follows its job count, since its DRC
+# windows and its bench and mutant runs share the jobs: the slice's DRC
+# took 80 minutes at 3 jobs beside its other checks, and 700 s alone at
+# 8. The base slice's run gates the top's and takes 6 jobs beside the
+# top's build; the ECO slice's, needed only by the ECO flats, 3. The
+# two tops' runs take 8 and 10 beside the ECO top's build and the own
+# scripts.
+update_jobs=${SIGNOFF_UPDATE_JOBS:-3}
+slice_jobs=${SIGNOFF_SLICE_JOBS:-6}
+eco_slice_jobs=${SIGNOFF_ECO_SLICE_JOBS:-3}
+top_jobs=${SIGNOFF_TOP_JOBS:-8}
+eco_top_jobs=${SIGNOFF_ECO_TOP_JOBS:-10}
 eco_signoff=build/signoff_eco
 
 # Two makes never walk the same stamps at once: each partition has a
@@ -36,10 +44,12 @@ eco_signoff=build/signoff_eco
 # ----------------------------------------------------------------------
 # Base partitions, their sign-off and their ECO copies
 # ----------------------------------------------------------------------
+declare -A jobs=([sfe_slice]=$slice_jobs [sfe_update]=$update_jobs)
+declare -A eco_jobs=([sfe_slice]=$eco_slice_jobs [sfe_update]=$update_jobs)
 for level in "${partitions[@]}"; do
   task "build_$level" "" make "$level-final" "$level-abstract"
   task "signoff_$level" "build_$level" \
-    signoff run "signoff/$level.toml" -j "$part_jobs" --record
+    signoff run "signoff/$level.toml" -j "${jobs[$level]}" --record
   # The ECO reads the base's routed database as it stands.
   task "build_eco_$level" "build_$level" make "eco-$level"
   # The ECO top's check 'levels' reads the base partitions' runs, which
@@ -47,8 +57,9 @@ for level in "${partitions[@]}"; do
   # for byte (signoff/sfe_top_eco.toml).
   task "eco_gds_same_$level" "build_eco_$level" \
     cmp "build/$level/6_final.gds" "build/eco/$level/6_final.gds"
-  task "signoff_eco_$level" "build_eco_$level" \
-    signoff run "signoff/${level}_eco.toml" -j "$part_jobs" --out "$eco_signoff/$level" --record
+  # After the base's run, which gates the top's, to leave it the cores.
+  task "signoff_eco_$level" "build_eco_$level ~signoff_$level" \
+    signoff run "signoff/${level}_eco.toml" -j "${eco_jobs[$level]}" --out "$eco_signoff/$level" --record
 done
 
 # ----------------------------------------------------------------------
@@ -61,7 +72,7 @@ task build_eco_top "build_top build_eco_sfe_slice build_eco_sfe_update" make eco
 task signoff_sfe_top "build_top ~signoff_sfe_slice ~signoff_sfe_update" \
   signoff run signoff/sfe_top.toml -j "$top_jobs" --record
 task signoff_eco_sfe_top "build_eco_top ~signoff_sfe_slice ~signoff_sfe_update eco_gds_same_sfe_slice eco_gds_same_sfe_update" \
-  signoff run signoff/sfe_top_eco.toml -j "$top_jobs" --out "$eco_signoff/sfe_top" --record
+  signoff run signoff/sfe_top_eco.toml -j "$eco_top_jobs" --out "$eco_signoff/sfe_top" --record
 
 # ----------------------------------------------------------------------
 # Own scripts of the base, one after another once the top is built
