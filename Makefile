@@ -310,7 +310,9 @@ power-sources: $(BUILD)/sfe_top/3_pdn.odb $(foreach part,$(PARTITIONS),$(BUILD)/
 # databases are read as they stand: they are hashed into the stamps but
 # are no prerequisites, so no ECO target ever rebuilds the base.
 ECO_DIR           := $(BUILD)/eco
-override ECO_ROUTE_THREADS := 4
+# The ECO top's two detailed routes lie on the longest chain of make
+# signoff, after the top's build, and take the route's 8 threads.
+override ECO_ROUTE_THREADS := 8
 ECO_SDC           := eco/sfe_top.func.sdc
 ECO_FLOW_SDC      := eco/sfe_top.flow.sdc
 ECO_TOP_VIEWS     := $(foreach part,$(PARTITIONS),$(ECO_DIR)/$(part)/6_final.gds)

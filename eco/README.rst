@@ -98,7 +98,7 @@ Each level's results lie in ``BUILD/eco/LEVEL``: ``6_final.odb``,
 ``6_final.def``, ``6_final.v``, ``6_final.gds`` and, under ``reports``,
 ``eco_count.txt``. The top adds ``eco_edits.txt``, ``eco_vt.txt`` and
 ``eco_timing.txt``. Both routes of the top run at ``ECO_ROUTE_THREADS``
-(4 by default).
+(8, pinned in the Makefile; runs X1 to X4 used 4).
 
 The checks of the revision are listed below. Each fails its make target
 on a miss.

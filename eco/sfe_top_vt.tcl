@@ -155,7 +155,7 @@ set drc_file $out/reports/eco_vt_route_drc.rpt
 # ECO_CLOCK_HOLD is 1.
 set hold_clocks [env_or ECO_CLOCK_HOLD 0]
 if {$rerouted > 0} {
-    set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 4]
+    set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 8]
     if {$hold_clocks} {
         set held_clocks [hold_clock_nets]
     }
