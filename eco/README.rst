@@ -73,7 +73,7 @@ On the extracted result, each LVT spare on an error-bus path with less
 than 30 ps of setup slack at SS takes its SLVT twin, which shares its
 footprint, so its routing stands (``sfe_top_vt.tcl``). Hold is then
 repaired on the data side only. Hold buffers (``HB*xp67``, freed for
-this step) go in with a margin of 5 ps, take the names ``eco_hold_N``
+this step) go in with a margin of 12 ps, as in the top's repair stage (5 ps up to run X5), take the names ``eco_hold_N``
 and are legalised with every other cell locked. Their nets are routed
 again as in section 2.2. No flop changes master, since a flop is a load
 of a clock net. ``flow/final.tcl`` then writes the database, DEF,

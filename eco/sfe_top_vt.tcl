@@ -97,13 +97,17 @@ foreach name [failing_cells $margin -from $err_ports -path_delay max -corner slo
 # took its RVT twin there changed a clock net's cells, so hold is
 # repaired on the data side alone, with the hold buffers freed as in
 # the flow's repair stage.
+# The margin is the repair stage's at the top (flow/eco_repair.tcl): flat
+# timing across the hierarchy reads hold at FF 6 to 9 ps below the top's
+# own figure on the partitions' views (T7: +7.5 against +0.9 ps; X4,
+# repaired to 5 ps: +5.0 against -3.4 ps on the slices' out_data paths).
 begin_incremental_route
 set hold_before [corner_slack fast min]
 set hold_cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_$primary_tag]
 if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
 }
-repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 5] -max_buffer_percent 1
+repair_timing -hold -hold_margin [env_or ECO_HOLD_MARGIN 12] -max_buffer_percent 1
 if {[llength $hold_cells] > 0} {
     set_dont_use $hold_cells
 }
