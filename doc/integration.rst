@@ -165,9 +165,12 @@ Level           Clock         SS                        TT                      
 The top's ``clk`` port registers lie within 8.3 ps of their mean at SS,
 8.4 ps at TT and 9.6 ps at FF (run T7). The ECO revision carries the
 partitions' views over unchanged. The ECO top keeps the base's clock tree
-cells and wires: in run X4 none of its 1,071 clock nets differs from the
-base's (``eco/README.rst``), so its insertion is the base's. Its hand-off
-views carry the figure measured when they are written (section 7).
+cells and wires: in runs X4 and X6 none of its 1,071 clock nets differs
+from the base's (``eco/README.rst``). The extracted load of the east clock
+leaves changes beside the moved error bus, so the clock of the east
+registers moves by a few ps: the port registers lie within 13.1 ps of
+their mean at SS and 8.9 ps at FF (run X6, flat). Its hand-off views carry
+the figure measured when they are written (section 7).
 
 3.3 Resets
 ----------
@@ -355,7 +358,7 @@ Item                                       Base          ECO revision
 ``err_valid``, ``err_sign`` edge           north         south, 144.8 to 157.1 um
 ``err_valid``, ``err_sign`` input delay    424 ps        471 ps
 ``out_valid``, ``out_data`` output delay   376 ps        489 ps
-Top instances changed                      --            292 of 22,843 (1.28%)
+Top instances changed                      --            373 of 22,843 (1.63%)
 Partition instances changed                --            0
 =========================================  ============  ==========================
 
@@ -364,12 +367,14 @@ clock tree's cells are the same in both revisions. The ECO revision is made
 by scripts on the routed databases of the base and is equivalent to the same
 RTL. It changes at most 3% of the instances of any level, counted against the
 base, and the count of each level is delivered with its views. The counts
-above are those of run X4, made by the clean ``make signoff`` of commit
-91ec58c on the base of runs S10, U13 and T7.
+above are those of run X6, made by ``make eco-sfe_top`` of commit 9e19b8c
+on the base of runs S10, U13 and T7 (the clean ``make signoff`` of
+commit 91ec58c).
 
-The ECO top meets the error bus's budget by 20.2 ps at SS and holds at FF by
-5.0 ps by the ECO's own extraction, and none of its 1,071 clock nets differs
-from the base's (run X4). Its partitions are the base's, byte for byte. The
+The ECO top's sign-off (run X6, SIGNOFF PASS) reads setup +21.1 ps at SS,
+on the error bus at its 471 ps budget, and hold +11.9 ps at FF; flat timing
+across the hierarchy holds at FF by 0.7 ps. None of its 1,071 clock nets
+differs from the base's. Its partitions are the base's, byte for byte. The
 revision's sign-off state is given in the README and ``eco/README.rst``.
 
 9 Supply and IR drop
@@ -412,8 +417,10 @@ Every level is within its limit, and the top's drop and the update engine's
 add to 2.33% on VDD and 2.23% on VSS, within 3%. Sign-off adds the bank
 view's clock energy to the locked 0.5 mW of each bank, which gives 3.39 mW a
 bank, and the update engine's grid is sized for that. The ECO revision keeps
-the M8 and M9 layers and the power grid of the base; its own IR analysis is
-part of its sign-off run.
+the M8 and M9 layers and the power grid of the base. Its top drops 1.19% on
+VDD and 1.45% on VSS (run X6), 1.99% and 2.23% with the update engine: the
+base top's worst VDD point (1.53%) lay at an error bus repeater in the east
+channel, which the ECO moves.
 
 10 Scan chains
 ==============

@@ -135,13 +135,17 @@ The table gives the top's extracted slack in ps at SS and FF
 (``eco_timing.txt``) for runs X1, X2 and X2b, made by ``make
 eco-all`` on the base databases of runs S7, U8 and T4, run X3 on those
 of S9, U11 and T5, and run X4, made by the clean ``make signoff`` of
-commit 91ec58c on the base of S10, U13 and T7. X2b ran the
+commit 91ec58c on the base of S10, U13 and T7. Run X5 repeated X4 with
+the routes at 8 threads (commit c97831a) and gave X4's databases byte
+for byte; run X6 (commit 9e19b8c) repaired hold with a margin of 12 ps,
+on the same base. X2b ran the
 scripts of X2 with the shared steps of commit ad81b23, which also route
 again the nets of a changed cell's row neighbours. The records are "Run
 record: first pass of the ECO revision (X1)" and "Run record: second
 pass of the ECO revision (X2)", which also covers X3; X4 is recorded in
 "Run record: eighth physical round, top signed off, routed clock
-balance".
+balance", and X5 and X6 in "Run record: ninth physical round, ECO
+revision signed off, schedule".
 
 =========================  ==========  ==========  ==========  ==========
 Top, extracted             Setup SS    Hold SS     Setup FF    Hold FF
@@ -150,14 +154,17 @@ Error bus in, X1           4.0         114.8       144.1       76.3
 Error bus in, X2           4.0         115.1       144.1       76.6
 Error bus in, X2b          4.0         113.8       144.1       75.5
 Error bus in, X4           20.2        131.5       158.5       87.3
+Error bus in, X6           21.5        131.5       158.4       87.3
 Samples out, X1            285.9       49.4        351.5       16.4
 Samples out, X2            285.9       49.4        351.5       16.4
 Samples out, X2b           286.1       49.5        351.7       16.4
 Samples out, X4            288.7       72.0        358.4       28.0
+Samples out, X6            288.8       71.9        358.4       27.9
 Whole top, X1              4.0         35.8        144.1       -4.4
 Whole top, X2              4.0         36.5        144.1       5.1
 Whole top, X2b             4.0         36.5        144.1       5.1
 Whole top, X4              20.2        26.1        158.5       5.0
+Whole top, X6              21.5        29.7        158.4       11.9
 =========================  ==========  ==========  ==========  ==========
 
 5.2 Instances changed
@@ -176,6 +183,7 @@ Top      X1    22,858   1      262    63       326 (1.43%)     2 of 583
 Top      X2    22,858   61     262    60       383 (1.68%)     0 of 583
 Top      X2b   22,858   60     262    62       384 (1.68%)     0 of 583
 Top      X4    22,843   4      262    26       292 (1.28%)     0 of 1,071
+Top      X6    22,843   85     262    26       373 (1.63%)     0 of 1,071
 Slice    X2    81,389   0      0      0        0               0 of 517
 Update   X2    9,093    0      0      0        0               0 of 125
 Slice    X4    81,347   0      0      0        0               0 of 519
@@ -197,32 +205,54 @@ The timing group of sign-off passed on X2's top with
 slack 5.1 ps, verdict SIGNOFF PARTIAL.
 
 ``make signoff`` builds the revision after the base and signs off each
-level whole with ``signoff/LEVEL_eco.toml`` and ``--record``. In X4 the
-ECO partitions' layouts equal the base's byte for byte, and sign-off
-refuses their ``frozen`` check ("frozen.start is the final layout
-itself"): the ECO update engine read SIGNOFF FAIL with 28 checks
-passing and ``frozen`` failed. The pending rows for that check named
-the base designs and were not applied; with the rows named
-``sfe_slice_eco`` and ``sfe_update_eco``, ``signoff run --only frozen``
-reads OPEN. The stand-in for the check is the count above with its
-clock-net comparison and the byte comparison of each ECO partition's GDS
-with the base's. The ECO top's ``levels`` check reads the base
+level whole with ``signoff/LEVEL_eco.toml`` and ``--record``. The ECO
+partitions' layouts equal the base's byte for byte, and sign-off refuses
+their ``frozen`` check ("frozen.start is the final layout itself", with
+sign-off 1.6d too). The rows ``sfe_slice_eco:frozen`` and
+``sfe_update_eco:frozen`` stand in ``signoff/pending`` with reasons
+starting "tool:"; the stand-in is the count above with its clock-net
+comparison and the byte comparison of each ECO partition's GDS with the
+base's in ``make signoff``. The ECO top's ``levels`` check reads the base
 partitions' runs, made on the same GDS bytes.
-A sign-off run of the ECO top on X4, made by hand beside the clean
-run, failed ``frozen`` on two items:
 
-.. code-block:: text
+The three ECO runs were made by hand with the commands of ``make
+signoff`` on the build of the clean run of 91ec58c (X4), and the top's
+again on X6:
 
-   fail pin_order: 2 changes: scan_out[40] (was top edge after err_sign[20], is top edge
-        after ring_in_data[15]), scan_out[41] (was top edge after err_sign[49], is top edge
-        after scan_out[40])
-   fail listed: 2 frozen.except names that match no change: err_north_tie, eco_hold_*
+======================  ==========================================  ==========================================
+Level                   X4                                          X6
+======================  ==========================================  ==========================================
+``sfe_slice_eco``       SIGNOFF OPEN, 28 checks pass, frozen open   (unchanged partition, X4's run stands)
+``sfe_update_eco``      SIGNOFF OPEN, 28 checks pass, frozen open   (unchanged partition, X4's run stands)
+``sfe_top_eco``         SIGNOFF PASS, 30 checks; setup +19.3 ps,    SIGNOFF PASS, 30 checks; setup +21.1 ps,
+                        hold +5.0 ps at FF                          hold +11.9 ps at FF
+Flat hold at FF         -3.4 ps, 36 endpoints (fails)               +0.7 ps func, +2.6 ps shift (passes)
+Edge registers at SS    175 over 30 ps (fails)                      173 over 30 ps (fails)
+======================  ==========================================  ==========================================
 
-The two scan outputs stay in place on the north edge, but the error bus
-pins between which they stood have left, so their neighbours change.
-Added cells are no frozen change, so the tie cell and the hold buffers
-need no entry. ``signoff/sfe_top_eco.toml`` now lists the two scan
-outputs and drops the two added names, and ``signoff run
-signoff/sfe_top_eco.toml --only frozen`` then passes 11 of 11 items on
-X4. The ECO slice's run and the whole ECO top's run under ``make
-signoff`` had not ended when this was written.
+Which ``[[timing.port]]`` entry binds: the effective SDC of the ECO
+top's run (``timing/func/SS/effective.sdc`` and likewise at TT and FF in
+its sign-off folder) sets ``err_valid`` and ``err_sign`` at 0.471 ns of
+input delay and ``out_valid`` and ``out_data`` at 0.489 ns of output
+delay. The revision's own entries in ``signoff/sfe_top_eco.toml`` bind,
+not the base's 0.424 and 0.376 ns that the limits file brings in, so
+sign-off itself times the revision's budgets; ``eco_timing.txt`` gives
+the same ports' slack at SS and FF (section 5.1). In the top's setup at
+SS the worst path is ``err_valid`` to ``err_center_valid_reg/D``.
+
+A frozen check of X4 run by hand earlier had failed on two items: two
+scan outputs that stay in place on the north edge lost their error bus
+neighbours in the pin order, and two exception names matched added
+cells, which are no frozen change. ``signoff/sfe_top_eco.toml`` lists
+the two scan outputs and drops the two names; ``frozen`` then passed 11
+of 11 items in both whole runs above.
+
+The flat hold misses of X4 lay on the top's ``out_data_n`` registers fed
+by slices 2 and 3, where the top's own figure read +5.0 ps: flat timing
+reads hold at FF 6 to 9 ps below it. X6 repairs hold with the top
+repair stage's margin of 12 ps (84 hold buffers). The edge-register
+misses come from the extracted load of the east clock leaves, which
+changes by -36% to +62% beside the moved error bus while their wires
+stay as in the base; they stand in the ``clock_skew`` row of
+``signoff/pending``. The records are in "Run record: ninth physical
+round, ECO revision signed off, schedule".

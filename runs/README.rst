@@ -24,7 +24,10 @@ ECO scripts of commit 14b5a85 on the base of S7, U8 and T4. Runs S9, U9
 to U11, T5 and T5r used the flow of commit ad81b23. Runs T6 and T7s used the flow of commit ad81b23 with the two-cut bank
 vias of d8fc058, T7s the clock scripts of commit 20add49 run by hand.
 Runs S10, U13, T7 and X4 are the clean ``make signoff`` of commit
-91ec58c. The record of each run is named in the last column.
+91ec58c. Run U14 is the clean ``make signoff`` of commit 6f5ab86,
+stopped after the update engine's runs; the ECO sign-off of X4 and runs
+X5 and X6 (commits c97831a and 9e19b8c) were made by hand on the build of
+91ec58c and a copy of it. The record of each run is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -590,3 +593,43 @@ Runs S10, U13, T7 and X4 are the clean ``make signoff`` of commit
      - 0 markers
      - 292 instances changed (1.28%); 0 of 1,071 clock nets differ; partitions unchanged, their ECO sign-off open on frozen (tool)
      - physical_round8.rst
+   * - U14
+     - sfe_update
+     - whole sign-off (make signoff of 6f5ab86, run stopped later)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - 9,039 cells; SIGNOFF PASS; as U13; its ECO copy SIGNOFF OPEN (frozen, tool)
+     - physical_round9.rst
+   * - X4
+     - ECO revision
+     - whole sign-off of each level, by hand
+     - +19.3
+     - 0
+     - +5.0
+     - --
+     - pass
+     - top SIGNOFF PASS, 30 checks; slice and update engine SIGNOFF OPEN (frozen, tool); flat hold at FF -3.4 ps on 36 endpoints
+     - physical_round9.rst
+   * - X5
+     - sfe_top ECO
+     - ECO routed at 8 threads (make eco-sfe_top)
+     - +20.2
+     - 0
+     - +5.0
+     - --
+     - 0 markers
+     - databases equal X4's byte for byte (GDS dates aside); 44 min
+     - physical_round9.rst
+   * - X6
+     - sfe_top ECO
+     - ECO with 12 ps hold margin, whole sign-off by hand
+     - +21.1
+     - 0
+     - +11.9
+     - --
+     - pass
+     - 373 instances changed (1.63%); 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; flat timing passes (hold at FF +0.7 ps); edge registers 173 over 30 ps at SS
+     - physical_round9.rst

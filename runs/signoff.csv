@@ -14,6 +14,21 @@ sfe_slice,setup_slack_ns,0.009235
 sfe_slice,synth_cells,71332
 sfe_slice,timed_endpoints,22500
 sfe_slice,wire_length_um,413211
+sfe_slice_eco,bench_latency_cycles,10
+sfe_slice_eco,bench_samples_per_cycle,32
+sfe_slice_eco,cell_area_um2,10042.7
+sfe_slice_eco,core_area_um2,22193.7
+sfe_slice_eco,die_area_um2,22844.2
+sfe_slice_eco,excepted_endpoints,324
+sfe_slice_eco,exceptions,12
+sfe_slice_eco,hold_slack_ns,0.005273
+sfe_slice_eco,max_delays_ns,0.941
+sfe_slice_eco,period_ns,0.941
+sfe_slice_eco,power_mw,49.4182
+sfe_slice_eco,setup_slack_ns,0.009235
+sfe_slice_eco,synth_cells,71332
+sfe_slice_eco,timed_endpoints,22500
+sfe_slice_eco,wire_length_um,413211
 sfe_top,bench_latency_cycles,10
 sfe_top,bench_samples_per_cycle,32
 sfe_top,cell_area_um2,1797.7
@@ -29,6 +44,21 @@ sfe_top,setup_slack_ns,0.03643
 sfe_top,synth_cells,4746
 sfe_top,timed_endpoints,11226
 sfe_top,wire_length_um,194110
+sfe_top_eco,bench_latency_cycles,10
+sfe_top_eco,bench_samples_per_cycle,32
+sfe_top_eco,cell_area_um2,1806.32
+sfe_top_eco,core_area_um2,114946
+sfe_top_eco,die_area_um2,116871
+sfe_top_eco,excepted_endpoints,364
+sfe_top_eco,exceptions,16
+sfe_top_eco,hold_slack_ns,0.011891
+sfe_top_eco,max_delays_ns,0.941
+sfe_top_eco,period_ns,0.941
+sfe_top_eco,power_mw,226.417
+sfe_top_eco,setup_slack_ns,0.021132
+sfe_top_eco,synth_cells,4746
+sfe_top_eco,timed_endpoints,11226
+sfe_top_eco,wire_length_um,192267
 sfe_update,bench_latency_cycles,10
 sfe_update,bench_samples_per_cycle,32
 sfe_update,cell_area_um2,1338.43

@@ -26,7 +26,10 @@ folder: runs S10 (slice), U13 (update engine), T7 (top) and X4 (ECO
 revision), recorded in `runs/physical_round8.rst`. The RTL is that of
 commit f72bb03. Each level was signed off whole by `signoff run
 --record`, the top after the partitions. S10 and U13 repeat S9 and U12
-figure for figure.
+figure for figure. The ECO revision's row comes from sign-off runs made
+by hand, with the commands of `make signoff`, on that build (X4) and on
+a copy of it rebuilt with the ECO scripts of commit 9e19b8c (X6),
+recorded in `runs/physical_round9.rst`.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
@@ -48,22 +51,26 @@ figure for figure.
 | Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S10, U13, T7 |
 | DRC and LVS | clean | pass | pass | pass (237 of 1,184 windows drawn) | sign-off |
 | Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S10, U13, T7 |
-| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; sign-off not ended at this commit (every check that had ended passed but `frozen`, refused by the tool) | 0 of 9,043 changed, layout equals the base; sign-off FAIL on `frozen` alone (28 checks pass; the tool refuses an unchanged layout, pending row misnamed in the run) | 292 of 22,843 changed (1.28%), 0 of 1,071 clock nets differ, error bus +20.2 ps at SS (471 ps), hold +5.0 ps at FF by the ECO's extraction; sign-off by hand on X4: every check that had ended passed but `frozen` (2 of 11 items, exceptions corrected since; 11 of 11 with them), DRC not ended | X4, `eco/README.rst` |
+| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | X6: 373 of 22,843 changed (1.63%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +21.1 ps (error bus at 471 ps), hold +11.9 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +0.7 ps); X4 (hold margin 5 ps) was SIGNOFF PASS with 30 checks but failed flat hold at FF (-3.4 ps) | X4, X6, `eco/README.rst` |
 
 ## Status
 
 RTL freeze is declared at commit f72bb03. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Release 1.0 is not declared. The clean `make signoff` of commit 91ec58c
-gave the figures above, but later commits correct two rows of
-`signoff/pending` (they named the base designs, not the ECO ones), the
-ECO top's frozen exceptions and the date of the ECO partitions' GDS
-copy, the ECO revision's sign-off had not ended, and the release needs a clean `make signoff` of the release commit itself,
-compared with this README. That run takes about seven hours on this
-machine with the present schedule of `scripts/signoff_all.sh`
-(`runs/physical_round8.rst`, section 6), more than a working session
-leaves after the build.
+Release 1.0 is not declared: the release needs a clean `make signoff`
+of the release commit itself, compared with this README, and none has
+ended since the ECO scripts changed. `scripts/signoff_all.sh` now starts
+each step when what it reads has ended, with sign-off job counts
+measured on the runs. Its longest chain (slice, top, ECO top, the ECO
+top's sign-off and flat timing) would take about 4 h 30 min at the speed
+of the clean run of 91ec58c; a clean run of commit 6f5ab86 ran about
+1.4 times slower, could not have ended within the working
+session, and was stopped after the update engine's runs
+(`runs/physical_round9.rst`, section 2). The base figures above come
+from the clean run of 91ec58c; the ECO figures from sign-off runs
+started by hand, with the script's commands, on that run's build
+folder (X4) and on a copy of it (X6).
 
 Closed:
 
@@ -117,7 +124,9 @@ Closed:
   edge-register rule of the skew script at SS (see Open).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF by corner, SDC by mode and routed
-  database for both revisions, with a manifest of commands and checksums.
+  database for both revisions, with a manifest of commands and checksums
+  (on the build of 91ec58c with X4: 45 and 48 files, every one present and
+  matching its checksum, 3 min 16 s).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
@@ -131,26 +140,34 @@ Open (each with its figure in `signoff/pending` or the run records):
   Four attempts are recorded; the best figure is T6's, 2 over at SS
   (34.3 ps) and 3 at FF (32.7 ps). Flat skew (56.7 and 47.1 ps) and the
   top's port registers pass (`runs/physical_round8.rst`, section 7).
-- ECO revision sign-off: the partitions are unchanged, their layouts
-  equal the base's byte for byte, and sign-off refuses their `frozen`
-  check ("frozen.start is the final layout itself"). This is a limit of
-  the tool for an unchanged level; the rows `sfe_slice_eco:frozen` and
+- ECO revision: the partitions are unchanged, their layouts equal the
+  base's byte for byte, and sign-off refuses their `frozen` check
+  ("frozen.start is the final layout itself", again with sign-off
+  1.6d). The ECO slice and update engine read SIGNOFF OPEN with 28
+  checks passing; the rows `sfe_slice_eco:frozen` and
   `sfe_update_eco:frozen` stand in `signoff/pending` with reasons that
   start "tool:", and the stand-in is the ECO count with its clock-net
-  comparison and a byte comparison of the GDS with the base's. In the
-  clean run these rows were still named after the base designs, so the
-  ECO update engine read SIGNOFF FAIL on that check alone; with the
-  corrected rows the check reads OPEN.
-  The ECO slice's run and the ECO top's run under `make signoff` had not
-  ended when this README was written. A run of the ECO top made by hand
-  on X4 failed `frozen` on two items: two scan outputs that stand in
-  place lost their error bus neighbours in the pin order, and two
-  exception names matched added cells, which are no frozen change. The
-  exceptions are corrected, and `--only frozen` then passes 11 of 11;
-  its DRC had not ended. So the ECO revision is not signed off at any
-  level yet.
+  comparison and a byte comparison of the GDS with the base's. The ECO
+  top of X4, repaired to a hold margin of 5 ps, read SIGNOFF PASS with
+  30 checks, but flat timing across the hierarchy then missed hold at
+  FF by 3.4 ps on 36 of the top's `out_data_n` registers. With the top
+  repair stage's margin of 12 ps, X6 reads SIGNOFF PASS with 30 checks
+  (setup +21.1 ps, hold +11.9 ps at FF, IR 1.19% VDD and 1.45% VSS,
+  373 of 22,843 instances changed, 0 of 1,071 clock nets differ), its
+  flat timing passes in both modes at both corners (hold at FF +0.7 ps
+  functional, +2.6 ps shift), and the shift simulation passes at every
+  level. These runs were started by hand on the build of the clean run
+  of 91ec58c and a copy of it, so the ECO revision is not yet signed
+  off by one clean `make signoff`.
+- The ECO revision's edge registers: the error bus's wires leave the
+  north end of the east channel and run beside its middle, so the east
+  clock leaves, their wires unchanged, carry -36% to +62% of their base
+  load, and the clock of the top's east registers moves by a few ps. In X6, 173 of 1,723 edge registers lie over 30 ps at
+  SS (worst 41.3 ps), none at FF (27.8 ps), against 27 and none in the
+  base; flat skew (57.2 and 46.8 ps) and the top's port registers
+  (13.1 and 8.9 ps) pass. The figures stand in the `clock_skew` row.
 - Release 1.0 (see above) and the clean `make signoff` of the closing
-  commit, which has to run whole in one session.
+  commit, which has to start at the beginning of a working session.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - CI takes about 30 minutes against an aim of 20. The slice's global
