@@ -65,8 +65,8 @@ each step when what it reads has ended, with sign-off job counts
 measured on the runs. Its longest chain (slice, top, ECO top, the ECO
 top's sign-off and flat timing) would take about 4 h 30 min at the speed
 of the clean run of 91ec58c; a clean run of commit 6f5ab86 ran about
-1.4 times slower, could not have ended within the working
-session, and was stopped after the update engine's runs
+1.4 times slower, could not have ended within the working session,
+and was stopped after the update engine's runs
 (`runs/physical_round9.rst`, section 2). The base figures above come
 from the clean run of 91ec58c; the ECO figures from sign-off runs
 started by hand, with the script's commands, on that run's build
@@ -162,10 +162,13 @@ Open (each with its figure in `signoff/pending` or the run records):
 - The ECO revision's edge registers: the error bus's wires leave the
   north end of the east channel and run beside its middle, so the east
   clock leaves, their wires unchanged, carry -36% to +62% of their base
-  load, and the clock of the top's east registers moves by a few ps. In X6, 173 of 1,723 edge registers lie over 30 ps at
-  SS (worst 41.3 ps), none at FF (27.8 ps), against 27 and none in the
-  base; flat skew (57.2 and 46.8 ps) and the top's port registers
-  (13.1 and 8.9 ps) pass. The figures stand in the `clock_skew` row.
+  load, and the clock of the top's east registers moves by a few ps.
+  In X6, 173 of 1,723 edge registers lie over 30 ps at SS (worst
+  41.3 ps), none at FF (27.8 ps), against 27 and none in the base; flat
+  skew (57.2 and 46.8 ps) and the top's port registers (13.1 and
+  8.9 ps) pass. The figures stand in the `clock_skew` row. Keeping the
+  moved error bus's wires off the clock leaves' neighbouring tracks
+  would be the next step.
 - Release 1.0 (see above) and the clean `make signoff` of the closing
   commit, which has to start at the beginning of a working session.
 - The slice is about three times its cell estimate at the smallest
