@@ -88,9 +88,23 @@ for {set pass 0} {$pass < $max_passes} {incr pass} {
 # slice's west port leaf after the repair stage's upsizing to 70 ps read
 # 59.2 ps. The swap costs no routing, so its target is below the repair
 # stage's.
+#
+# A partition's clock pin is left out. Its gate was timed by the clock
+# balance stage, and the gates' SLVT twins made the slices' clocks
+# 7.1 ps earlier at SS and 2.2 ps at FF (run T7), which put 27 of their
+# edge registers more than 30 ps from the top registers they talk to.
+proc register_clock_pins {} {
+    return [lmap pin [all_registers -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set pin
+    }]
+}
+
 set slew_target [env_or ECO_CLOCK_SLEW 65]
 set leaves_swapped 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [register_clock_pins] {
     if {[get_property $pin slew_max] <= $slew_target} {
         continue
     }
@@ -113,7 +127,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set slew_over 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [register_clock_pins] {
     if {[get_property $pin slew_max] > $slew_target} {
         incr slew_over
     }
