@@ -37,7 +37,9 @@ SHELL       := /bin/bash
 RTL         := $(sort $(wildcard rtl/*.sv))
 SESSION     := flow/session.tcl flow/platform.tcl constraints/flow_test.sdc
 SYNTH_TCL   := flow/synth.tcl flow/platform.tcl
-FLOORPLAN   := $(SESSION) flow/floorplan.tcl flow/pins.tcl $(SCAN_SWAP_TCL)
+# The stamps name files relative to the checkout, so that a build folder
+# stays valid in a checkout at another path.
+FLOORPLAN   := $(SESSION) flow/floorplan.tcl flow/pins.tcl $(patsubst $(CURDIR)/%,%,$(SCAN_SWAP_TCL))
 PDN         := $(SESSION) flow/pdn.tcl
 PLACE       := $(SESSION) flow/place.tcl $(wildcard flow/scan_stitch.tcl)
 ABSTRACT    := $(SESSION) flow/abstract.tcl flow/extract.tcl
