@@ -369,7 +369,8 @@ RTL. It changes at most 3% of the instances of any level, counted against the
 base, and the count of each level is delivered with its views. The counts
 above are those of run X6, made by ``make eco-sfe_top`` of commit 9e19b8c
 on the base of runs S10, U13 and T7 (the clean ``make signoff`` of
-commit 91ec58c).
+commit 91ec58c), and of run X7 in release 1.0, whose databases equal
+X6's.
 
 The ECO top's sign-off (run X6, SIGNOFF PASS) reads setup +21.1 ps at SS,
 on the error bus at its 471 ps budget, and hold +11.9 ps at FF; flat timing

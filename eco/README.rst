@@ -138,14 +138,17 @@ of S9, U11 and T5, and run X4, made by the clean ``make signoff`` of
 commit 91ec58c on the base of S10, U13 and T7. Run X5 repeated X4 with
 the routes at 8 threads (commit c97831a) and gave X4's databases byte
 for byte; run X6 (commit 9e19b8c) repaired hold with a margin of 12 ps,
-on the same base. X2b ran the
+on the same base. Run X7, the ECO revision of release 1.0 (the clean
+``make signoff`` of commit 84c050d, base S11, U15 and T8), gave X6's
+databases byte for byte, so X6's rows stand for it. X2b ran the
 scripts of X2 with the shared steps of commit ad81b23, which also route
 again the nets of a changed cell's row neighbours. The records are "Run
 record: first pass of the ECO revision (X1)" and "Run record: second
 pass of the ECO revision (X2)", which also covers X3; X4 is recorded in
 "Run record: eighth physical round, top signed off, routed clock
 balance", and X5 and X6 in "Run record: ninth physical round, ECO
-revision signed off, schedule".
+revision signed off, schedule", X7 in "Run record: tenth physical
+round, release run, edge-register cause".
 
 =========================  ==========  ==========  ==========  ==========
 Top, extracted             Setup SS    Hold SS     Setup FF    Hold FF
@@ -217,7 +220,10 @@ partitions' runs, made on the same GDS bytes.
 
 The three ECO runs were made by hand with the commands of ``make
 signoff`` on the build of the clean run of 91ec58c (X4), and the top's
-again on X6:
+again on X6. In release 1.0 ``make signoff`` ran all three on X7 and
+read X6's figures: the top SIGNOFF PASS with 30 checks, the partitions
+SIGNOFF OPEN with ``frozen`` open, flat hold at FF +0.7 ps and 173 edge
+registers over 30 ps at SS.
 
 ======================  ==========================================  ==========================================
 Level                   X4                                          X6

@@ -27,7 +27,10 @@ Runs S10, U13, T7 and X4 are the clean ``make signoff`` of commit
 91ec58c. Run U14 is the clean ``make signoff`` of commit 6f5ab86,
 stopped after the update engine's runs; the ECO sign-off of X4 and runs
 X5 and X6 (commits c97831a and 9e19b8c) were made by hand on the build of
-91ec58c and a copy of it. The record of each run is named in the last column.
+91ec58c and a copy of it. Runs S11, U15, T8 and X7 are the clean ``make
+signoff`` of commit 84c050d, release 1.0; T8s and X7s are scratch runs of
+commit 866b331 on copies of the build of 91ec58c. The record of each run
+is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +636,63 @@ X5 and X6 (commits c97831a and 9e19b8c) were made by hand on the build of
      - pass
      - 373 instances changed (1.63%); 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; flat timing passes (hold at FF +0.7 ps); edge registers 173 over 30 ps at SS
      - physical_round9.rst
+   * - S11
+     - sfe_slice
+     - whole sign-off (make signoff, release 1.0)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - 81,345 cells; SIGNOFF PASS, 28 checks; databases equal S10's
+     - physical_round10.rst
+   * - U15
+     - sfe_update
+     - whole sign-off (make signoff, release 1.0)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - 9,039 cells; SIGNOFF PASS, 28 checks; databases equal U13's
+     - physical_round10.rst
+   * - T8
+     - sfe_top
+     - whole sign-off (make signoff, release 1.0)
+     - +36.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - 22,838 cells; SIGNOFF PASS, 29 checks; databases equal T7's; edge registers 27 over 30 ps at SS
+     - physical_round10.rst
+   * - X7
+     - ECO revision
+     - whole sign-off of each level (make signoff, release 1.0)
+     - +21.1
+     - 0
+     - +11.9
+     - --
+     - pass
+     - databases equal X6's; top SIGNOFF PASS, 30 checks; slice and update engine SIGNOFF OPEN (frozen, tool); edge registers 173 over 30 ps at SS
+     - physical_round10.rst
+   * - T8s
+     - sfe_top
+     - threshold and final stages of T7 with commit 866b331, scratch
+     - +30.0 (flow)
+     - 0
+     - +7.5 (flow)
+     - --
+     - --
+     - slice gates kept LVT; edge registers none over 30 ps (25.1 / 24.3 ps); flat hold at FF -0.1 ps on one path
+     - physical_round10.rst
+   * - X7s
+     - sfe_top ECO
+     - make eco-all on T8s, scratch
+     - +21.5 (flow)
+     - 0
+     - --
+     - --
+     - --
+     - 352 instances changed (1.54%); 0 of 1,071 clock nets differ; edge registers 18 over 30 ps at SS
+     - physical_round10.rst

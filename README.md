@@ -14,63 +14,72 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T7">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T7 (T8 equals it)">
 
-*The top level routed with its five partitions, north at the top (run T7).*
+*The top level routed with its five partitions, north at the top (run T7; the database of T8 in release 1.0 is the same).*
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of one
-`make signoff` from a clean clone of commit 91ec58c, on an empty build
-folder: runs S10 (slice), U13 (update engine), T7 (top) and X4 (ECO
-revision), recorded in `runs/physical_round8.rst`. The RTL is that of
-commit f72bb03. Each level was signed off whole by `signoff run
---record`, the top after the partitions. S10 and U13 repeat S9 and U12
-figure for figure. The ECO revision's row comes from sign-off runs made
-by hand, with the commands of `make signoff`, on that build (X4) and on
-a copy of it rebuilt with the ECO scripts of commit 9e19b8c (X6),
-recorded in `runs/physical_round9.rst`.
+The table compares the specification's targets with the figures of
+release 1.0: one `make signoff` from a clean clone of commit 84c050d, on
+an empty build folder, which rebuilt and signed off both revisions at
+every level (runs S11, U15, T8 and X7, recorded in
+`runs/physical_round10.rst`). The RTL is that of commit f72bb03. Every
+database of that run equals the one of the clean run of 91ec58c (S10,
+U13, T7) or of the ECO run X6 byte for byte, and the figures are the
+same.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +36.4 ps | sign-off S10, U13, T7 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S10, U13, T7 |
-| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T7 |
-| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T7 |
-| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S10, U13, T7 |
-| Standard cells, routed | | 81,345 | 9,039 | 22,838 | S10, U13, T7 |
-| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S10, U13, T7 |
-| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S10, U13, T7 |
-| SLVT share, routed | at most 35% | 17.5% | 4.8% | 10.1% | check_vt_share.tcl on S10, U13, T7 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +36.4 ps | sign-off S11, U15, T8 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S11, U15, T8 |
+| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T8 |
+| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T8 |
+| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S11, U15, T8 |
+| Standard cells, routed | | 81,345 | 9,039 | 22,838 | S11, U15, T8 |
+| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S11, U15, T8 |
+| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S11, U15, T8 |
+| SLVT share, routed | at most 35% | 17.5% | 4.8% | 10.1% | check_vt_share.tcl on S11, U15, T8 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
-| Top port registers around their mean | 30 ps | | | 8.6 ps at SS, 10.2 ps at FF, flat (1,219 registers) | clock_skew.tcl on S10, U13, T7 |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +184.1 ps, hold +16.2 / +0.9 ps at SS / FF; shift: setup +270.0 / +518.7 ps, hold +16.2 / +1.5 ps at SS / FF | flat_timing.tcl on S10, U13, T7 |
-| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: 27 of 1,723 over 30 ps at SS (worst 33.3 ps), none at FF (worst 26.6 ps); T6: 2 and 3 over | clock_skew.tcl on S10, U13, T7 |
+| Top port registers around their mean | 30 ps | | | 8.6 ps at SS, 10.2 ps at FF, flat (1,219 registers) | clock_skew.tcl on S11, U15, T8 |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +184.1 ps, hold +16.2 / +0.9 ps at SS / FF; shift: setup +270.0 / +518.7 ps, hold +16.2 / +1.5 ps at SS / FF | flat_timing.tcl on S11, U15, T8 |
+| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: 27 of 1,723 over 30 ps at SS (worst 33.3 ps), none at FF (worst 26.6 ps); commit 866b331 after the release: none over (scratch T8s) | clock_skew.tcl on S11, U15, T8 |
 | Clock pin slew at TT | 60 ps | pass | pass | pass, 37.4 ps | sign-off |
 | Slew | 320 ps | 268.1 ps at SS | 233.7 ps at SS | 243.5 ps at SS | sign-off |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S10, U13, T7 |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S11, U15, T8 |
 | DRC and LVS | clean | pass | pass | pass (237 of 1,184 windows drawn) | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S10, U13, T7 |
-| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | X6: 373 of 22,843 changed (1.63%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +21.1 ps (error bus at 471 ps), hold +11.9 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +0.7 ps); X4 (hold margin 5 ps) was SIGNOFF PASS with 30 checks but failed flat hold at FF (-3.4 ps) | X4, X6, `eco/README.rst` |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S11, U15, T8 |
+| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout, again in X7) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | X7: 373 of 22,843 changed (1.63%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +21.1 ps (error bus at 471 ps), hold +11.9 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +0.7 ps) | X7 (as X6), `eco/README.rst` |
 
 ## Status
 
 RTL freeze is declared at commit f72bb03. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Release 1.0 is not declared: the release needs a clean `make signoff`
-of the release commit itself, compared with this README, and none has
-ended since the ECO scripts changed. `scripts/signoff_all.sh` now starts
-each step when what it reads has ended, with sign-off job counts
-measured on the runs. Its longest chain (slice, top, ECO top, the ECO
-top's sign-off and flat timing) would take about 4 h 30 min at the speed
-of the clean run of 91ec58c; a clean run of commit 6f5ab86 ran about
-1.4 times slower, could not have ended within the working session,
-and was stopped after the update engine's runs
-(`runs/physical_round9.rst`, section 2). The base figures above come
-from the clean run of 91ec58c; the ECO figures from sign-off runs
-started by hand, with the script's commands, on that run's build
-folder (X4) and on a copy of it (X6).
+Release 1.0 is commit 84c050d (tag `release-1.0`). One `make signoff`
+from a clean clone of it, on an empty build folder, ran from 01:33 to
+06:29 on 22 December 2026 (4 h 56 min) and gave the figures above,
+which were compared with this README before the release was declared.
+It is not fully signed off:
+
+- Sign-off: SIGNOFF PASS for the slice (S11), the update engine (U15),
+  the top (T8) and the ECO top (X7). The ECO slice and update engine
+  read SIGNOFF OPEN with 28 checks passing and only `frozen` open, which
+  sign-off 1.6d refuses on a layout that equals its start (rows
+  starting "tool:" in `signoff/pending`).
+- Own scripts: every one passes but the edge-register rule of
+  `clock_skew.tcl`, 27 of 1,723 over 30 ps at SS in the base and 173
+  in the ECO revision, none at FF (`clock_skew` in `signoff/pending`).
+
+Commits after the release: 866b331 leaves the partitions' clock pins
+out of the threshold stage's clock-pin slew swaps, which had moved the
+slices' clocks after the clock balance. Its scratch runs (T8s on the
+base, X7s on the ECO revision) bring the edge registers to none over
+30 ps in the base and 18 at SS in the ECO revision, but flat hold at FF
+in functional mode then misses by 0.1 ps on one scan input path. It has
+not been through a clean `make signoff` (`runs/physical_round10.rst`,
+section 4). f412b81 makes the floorplan stamps independent of the
+checkout's path.
 
 Closed:
 
@@ -83,9 +92,10 @@ Closed:
   of 14 tests in 12 runs, written from the specification. It passes on
   RTL, with 90% line and branch coverage and the mutant bars met at every
   level.
-- Every level of the base signed off whole from one clean build:
-  SIGNOFF PASS for the slice (S10), the update engine (U13) and the top
-  (T7). The top also passed in run T6, built by the earlier flow.
+- Every level of the base signed off whole from one clean build, twice:
+  SIGNOFF PASS for the slice, the update engine and the top in the clean
+  runs of 91ec58c (S10, U13, T7) and of 84c050d (S11, U15, T8, release
+  1.0), and the ECO top in X7 of release 1.0.
 - Every level routed by make with no router violation and a GDS:
   synthesis, scan-flop replacement, floorplan, power grid, placement
   with scan stitching, clock trees, routing, at the top a clock balance
@@ -104,8 +114,10 @@ Closed:
   routed stage (`6_clock`) pads leaves and partition branches on the
   extracted wires. The top's leaf spread at SS fell from 59.2 to
   17.7 ps in T7.
-- Repeatability: S10 and U13 rebuilt from an empty folder gave the
-  sign-off figures of S9 and U12, and T7 the flow figures of the scratch run T7s;
+- Repeatability: the clean run of 84c050d gave the databases of the
+  clean run of 91ec58c and of X6 byte for byte (GDS dates aside); S10
+  and U13 rebuilt from an empty folder gave the sign-off figures of S9
+  and U12, and T7 the flow figures of the scratch run T7s;
   two builds of the top from one commit (T5, T5r) gave byte-identical
   databases at every stage. Thread counts and the placement density
   are pinned in the Makefile.
@@ -120,57 +132,48 @@ Closed:
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, the ECO count with its clock-net
   comparison, and the hand-off manifest.
-  In the clean build every one passed on S10, U13 and T7 but the
+  In release 1.0 every one passed on both revisions but the
   edge-register rule of the skew script at SS (see Open).
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF by corner, SDC by mode and routed
   database for both revisions, with a manifest of commands and checksums
-  (on the build of 91ec58c with X4: 45 and 48 files, every one present and
-  matching its checksum, 3 min 16 s).
+  (in release 1.0: 45 and 48 files, every one present and matching its
+  checksum, 5 min 23 s).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
 - Clock skew across the hierarchy (`clock_skew` in `signoff/pending`):
-  27 of 1,723 partition edge registers lie more than 30 ps from the top
-  registers they talk to at SS (worst 33.3 ps), none at FF (26.6 ps).
-  The routed clock stage brought the top's leaves within 17.7 ps of each
-  other and its port registers within 8.6 ps of their mean, but the
-  partitions' branches stay up to 13.5 ps early, since one delay mix
-  serves SS and FF, and a slice's own registers spread over 33 ps.
-  Four attempts are recorded; the best figure is T6's, 2 over at SS
-  (34.3 ps) and 3 at FF (32.7 ps). Flat skew (56.7 and 47.1 ps) and the
-  top's port registers pass (`runs/physical_round8.rst`, section 7).
+  in release 1.0, 27 of 1,723 partition edge registers lie more than
+  30 ps from the top registers they talk to at SS (worst 33.3 ps), none
+  at FF (26.6 ps); flat skew (56.7 and 47.1 ps) and the top's port
+  registers (8.6 and 10.2 ps) pass. The cause was found after the
+  release run started: the threshold stage gave the four slice clock
+  gates their SLVT twins after the clock balance had timed them, and
+  the slices' clocks came 7.1 ps earlier at SS. Commit 866b331 leaves
+  the gates as balanced; on its scratch run T8s no edge register is
+  over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF), but flat hold at FF
+  in functional mode misses by 0.1 ps on one path from `scan_in[2]`
+  into slice 0 (+0.9 ps in release 1.0), where the top's own view
+  reads a margin that flat timing does not (`runs/physical_round10.rst`,
+  section 4). That commit still needs a clean `make signoff`.
 - ECO revision: the partitions are unchanged, their layouts equal the
-  base's byte for byte, and sign-off refuses their `frozen` check
-  ("frozen.start is the final layout itself", again with sign-off
-  1.6d). The ECO slice and update engine read SIGNOFF OPEN with 28
-  checks passing; the rows `sfe_slice_eco:frozen` and
-  `sfe_update_eco:frozen` stand in `signoff/pending` with reasons that
-  start "tool:", and the stand-in is the ECO count with its clock-net
-  comparison and a byte comparison of the GDS with the base's. The ECO
-  top of X4, repaired to a hold margin of 5 ps, read SIGNOFF PASS with
-  30 checks, but flat timing across the hierarchy then missed hold at
-  FF by 3.4 ps on 36 of the top's `out_data_n` registers. With the top
-  repair stage's margin of 12 ps, X6 reads SIGNOFF PASS with 30 checks
-  (setup +21.1 ps, hold +11.9 ps at FF, IR 1.19% VDD and 1.45% VSS,
-  373 of 22,843 instances changed, 0 of 1,071 clock nets differ), its
-  flat timing passes in both modes at both corners (hold at FF +0.7 ps
-  functional, +2.6 ps shift), and the shift simulation passes at every
-  level. These runs were started by hand on the build of the clean run
-  of 91ec58c and a copy of it, so the ECO revision is not yet signed
-  off by one clean `make signoff`.
+  base's byte for byte, and sign-off 1.6d refuses their `frozen` check
+  ("frozen.start is the final layout itself", again in release 1.0).
+  The ECO slice and update engine read SIGNOFF OPEN with 28 checks
+  passing; the rows `sfe_slice_eco:frozen` and `sfe_update_eco:frozen`
+  stand in `signoff/pending` with reasons that start "tool:", and the
+  stand-in is the ECO count with its clock-net comparison and a byte
+  comparison of the GDS with the base's. The ECO top (X7) reads SIGNOFF
+  PASS with 30 checks and its flat timing passes in both modes at both
+  corners.
 - The ECO revision's edge registers: the error bus's wires leave the
   north end of the east channel and run beside its middle, so the east
   clock leaves, their wires unchanged, carry -36% to +62% of their base
-  load, and the clock of the top's east registers moves by a few ps.
-  In X6, 173 of 1,723 edge registers lie over 30 ps at SS (worst
-  41.3 ps), none at FF (27.8 ps), against 27 and none in the base; flat
-  skew (57.2 and 46.8 ps) and the top's port registers (13.1 and
-  8.9 ps) pass. The figures stand in the `clock_skew` row. Keeping the
-  moved error bus's wires off the clock leaves' neighbouring tracks
-  would be the next step.
-- Release 1.0 (see above) and the clean `make signoff` of the closing
-  commit, which has to start at the beginning of a working session.
+  load. In X7, 173 of 1,723 edge registers lie over 30 ps at SS (worst
+  41.3 ps), none at FF (27.8 ps). On the base of commit 866b331
+  (scratch X7s) 18 remain at SS (worst 33.1 ps). Keeping the moved
+  error bus's wires off the clock leaves' neighbouring tracks would be
+  the next step.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - CI takes 25 to 30 minutes against an aim of 20 (`.ci/run` with an
