@@ -177,7 +177,7 @@ Open (each with its figure in `signoff/pending` or the run records):
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - CI takes 25 to 30 minutes against an aim of 20 (`.ci/run` with an
-  empty HOME at commit e97bba8: 14 passed, 0 failed, 25 min 7 s). The slice's global
+  empty HOME at commit d0aa135: 14 passed, 0 failed, 27 min 46 s). The slice's global
   placement alone takes about 16 minutes and does not speed up with
   more threads, and the placed slice is what the utilization and
   floorplan checks read, so no check could be moved out of that path.
