@@ -52,6 +52,7 @@ CTS_sfe_top := flow/clock_trunk.tcl flow/clock_branches.tcl
 flow_sdc = $(if $(filter sfe_top,$(1)),$(SDC_DIR)/sfe_top.flow.sdc) $(SDC_DIR)/$(1).func.sdc
 ROUTE       := $(SESSION) flow/corners.tcl flow/route.tcl flow/incremental_route.tcl
 REPAIR      := $(SESSION) flow/corners.tcl flow/eco_repair.tcl flow/incremental_route.tcl flow/clock_branches.tcl flow/extract.tcl flow/extract_spef.tcl
+REPAIR_sfe_top := flow/port_hold.tcl
 CLOCK       := $(SESSION) flow/corners.tcl flow/clock_balance.tcl flow/incremental_route.tcl flow/clock_branches.tcl flow/extract.tcl flow/extract_spef.tcl
 
 # The top balances its routed trees in a stage of its own (6_clock)
@@ -151,7 +152,7 @@ $(BUILD)/$(1)/6_clock.odb: $(BUILD)/$(1)/6_clock.sha256
 	$$(call run_stage,$(1),6_clock,LEVEL=$(1) OUT=$(BUILD)/$(1) IN=$(BUILD)/$(1)/6_route.odb \
 		SDC=$(firstword $(call flow_sdc,$(1))) $(OPENROAD) flow/clock_balance.tcl)
 
-$(BUILD)/$(1)/6_repair.sha256: $(REPAIR) $(call flow_sdc,$(1)) \
+$(BUILD)/$(1)/6_repair.sha256: $(REPAIR) $(REPAIR_$(1)) $(call flow_sdc,$(1)) \
 		$(BUILD)/$(1)/$(or $(REPAIR_FROM_$(1)),$(REPAIR_FROM)).odb $$(TOP_VIEWS_$(1)) FORCE
 	$$(write_stamp)
 

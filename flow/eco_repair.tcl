@@ -147,15 +147,19 @@ foreach pin [clock_pins_over $slew_target] {
 # Hold
 # ----------------------------------------------------------------------
 # The hold buffers are freed for this repair only, as at global route.
-# The top keeps 12 ps, because flat timing takes its input ports'
-# reference from the mean of every register, partitions' included,
-# which can lie a few picoseconds before the top's own.
+# The top keeps 12 ps, for the partitions' views: hold into a slice
+# read 4.2 ps better there than in flat timing (T8s, FF). Its input-port
+# paths get more (port_hold.tcl).
 set hold_cells [get_lib_cells -quiet HB*xp67_ASAP7_75t_$primary_tag]
 if {[llength $hold_cells] > 0} {
     unset_dont_use $hold_cells
 }
 set hold_margin [env_or ECO_HOLD_MARGIN [expr {$level eq "sfe_top" ? 12 : 5}]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {$level eq "sfe_top"} {
+    source $flow_dir/port_hold.tcl
+    repair_port_hold [env_or PORT_HOLD_MARGIN 20]
+}
 if {[llength $hold_cells] > 0} {
     set_dont_use $hold_cells
 }
