@@ -212,63 +212,3 @@ proc release_clock_nets {held} {
         }
     }
 }
-
-# ----------------------------------------------------------------------
-# Keep-outs beside the clock wires
-# ----------------------------------------------------------------------
-# Held or not, the clock nets keep their wires through an ECO route, but
-# a rerouted signal may take the track next to them. In X7s the moved
-# error bus ran beside the east trunk of clk on M5 for up to 47 um
-# (err_sign_42_south_3_net, 4 fF on clk_trunk_es_r3_net), and the east
-# registers' clock came up to 11.7 ps later at SS than in the base. So
-# for the route, the free tracks beside every clock run of 2 um or more
-# on M4 to M7 are blocked, ECO_CLOCK_KEEPOUT tracks on each side (2), and
-# the blockages are removed again before the database is written.
-proc clock_keepouts {tracks} {
-    if {[[block] getDefUnits] != [[ord::get_db_tech] getDbUnitsPerMicron]} {
-        error "clock_hold.tcl: the DEF's units differ from the database's"
-    }
-    file mkdir $::out/eco
-    set def_file $::out/eco/keepout.def
-    set settings_file $::out/eco/keepout.txt
-    write_def $def_file
-    set tech [ord::get_db_tech]
-    set settings [open $settings_file w]
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 4
-            || [$layer getRoutingLevel] > 7} {
-            continue
-        }
-        puts $settings "layer [$layer getName] [$layer getDirection] [$layer getPitch]\
-            [$layer getWidth] [$layer getSpacing]"
-    }
-    puts $settings "tracks $tracks"
-    puts $settings "shortest [expr {2 * [$tech getDbUnitsPerMicron]}]"
-    foreach net [clock_nets] {
-        puts $settings "clock [$net getName]"
-    }
-    close $settings
-
-    set python [env_or PYTHON_EXE python3]
-    set text [exec $python $::eco_dir/clock_keepout.py $def_file $settings_file]
-    set keepouts {}
-    foreach line [split $text "\n"] {
-        if {[llength $line] == 0} {
-            continue
-        }
-        lassign $line name x0 y0 x1 y1
-        set layer [$tech findLayer $name]
-        if {[llength $line] != 5 || $layer eq "NULL"} {
-            error "clock_hold.tcl: unparsed keep-out '$line'"
-        }
-        lappend keepouts [odb::dbObstruction_create [block] $layer $x0 $y0 $x1 $y1]
-    }
-    puts "clock_hold: [llength $keepouts] keep-outs beside the clock wires"
-    return $keepouts
-}
-
-proc remove_keepouts {keepouts} {
-    foreach keepout $keepouts {
-        odb::dbObstruction_destroy $keepout
-    }
-}

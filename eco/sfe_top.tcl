@@ -371,12 +371,10 @@ set held_clocks {}
 if {$hold_clocks} {
     set held_clocks [hold_clock_nets]
 }
-set keepouts [clock_keepouts [env_or ECO_CLOCK_KEEPOUT 2]]
 set route_start [clock seconds]
 set drc_file $out/reports/eco_route_drc.rpt
 set markers [route_touched_nets $drc_file]
 set route_seconds [expr {[clock seconds] - $route_start}]
-remove_keepouts $keepouts
 if {$hold_clocks} {
     release_clock_nets $held_clocks
 }
@@ -392,7 +390,6 @@ puts $report [format "%-34s %14d" "Cells added" [llength [dict get $changes adde
 puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
 puts $report [format "%-34s %14d" "Cells removed" [llength [dict get $changes removed]]]
 puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
-puts $report [format "%-34s %14d" "Keep-outs beside clock wires" [llength $keepouts]]
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]

@@ -153,7 +153,6 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_vt
 
 set markers 0
 set held_clocks {}
-set keepouts {}
 set route_start [clock seconds]
 set drc_file $out/reports/eco_vt_route_drc.rpt
 # The clock nets are held as in sfe_top.tcl, and only when
@@ -164,9 +163,7 @@ if {$rerouted > 0} {
     if {$hold_clocks} {
         set held_clocks [hold_clock_nets]
     }
-    set keepouts [clock_keepouts [env_or ECO_CLOCK_KEEPOUT 2]]
     set markers [route_touched_nets $drc_file]
-    remove_keepouts $keepouts
     if {$hold_clocks} {
         release_clock_nets $held_clocks
     }
@@ -178,7 +175,6 @@ restore_fill
 puts $report ""
 puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
 puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
-puts $report [format "%-34s %14d" "Keep-outs beside clock wires" [llength $keepouts]]
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]
