@@ -696,3 +696,63 @@ is named in the last column.
      - --
      - 352 instances changed (1.54%); 0 of 1,071 clock nets differ; edge registers 18 over 30 ps at SS
      - physical_round10.rst
+   * - T9s
+     - sfe_top
+     - repair, threshold and final stages of T8s with commit 32e202d, scratch
+     - --
+     - --
+     - --
+     - --
+     - --
+     - repair after routing 555 cells added; flat timing not read (machine stopped)
+     - physical_round11.rst
+   * - X8s
+     - sfe_top ECO
+     - ECO route with clock keep-outs (afe1016) on T8s, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 2244 keep-outs; timing not read (machine stopped)
+     - physical_round11.rst
+   * - S12
+     - sfe_slice
+     - whole sign-off (make signoff of afe1016)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - 81,345 cells; SIGNOFF PASS, 28 checks; ECO copy OPEN (frozen, tool)
+     - physical_round11.rst
+   * - U16
+     - sfe_update
+     - whole sign-off (make signoff of afe1016)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - 9,039 cells; SIGNOFF PASS, 28 checks; ECO copy OPEN (frozen, tool)
+     - physical_round11.rst
+   * - T9
+     - sfe_top
+     - whole sign-off (make signoff of afe1016)
+     - +30.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - SIGNOFF PASS, 29 checks; flat hold at FF +3.6 ps; edge registers 0 over 30 ps (25.1 / 24.3 ps)
+     - physical_round11.rst
+   * - X8
+     - sfe_top ECO
+     - ECO stages with clock keep-outs (make signoff of afe1016)
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - failed eco_count: 234 of 1,071 clock nets differ; not signed off; keep-outs reverted in c469488
+     - physical_round11.rst

@@ -31,19 +31,19 @@ sfe_slice_eco,timed_endpoints,22500
 sfe_slice_eco,wire_length_um,413211
 sfe_top,bench_latency_cycles,10
 sfe_top,bench_samples_per_cycle,32
-sfe_top,cell_area_um2,1797.7
+sfe_top,cell_area_um2,1826.68
 sfe_top,core_area_um2,114946
 sfe_top,die_area_um2,116871
 sfe_top,excepted_endpoints,364
 sfe_top,exceptions,16
-sfe_top,hold_slack_ns,0.00755
+sfe_top,hold_slack_ns,0.007546
 sfe_top,max_delays_ns,0.941
 sfe_top,period_ns,0.941
-sfe_top,power_mw,226.302
-sfe_top,setup_slack_ns,0.03643
+sfe_top,power_mw,226.303
+sfe_top,setup_slack_ns,0.030412
 sfe_top,synth_cells,4746
 sfe_top,timed_endpoints,11226
-sfe_top,wire_length_um,194110
+sfe_top,wire_length_um,194325
 sfe_top_eco,bench_latency_cycles,10
 sfe_top_eco,bench_samples_per_cycle,32
 sfe_top_eco,cell_area_um2,1806.32

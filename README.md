@@ -72,14 +72,26 @@ It is not fully signed off:
   in the ECO revision, none at FF (`clock_skew` in `signoff/pending`).
 
 Commits after the release: 866b331 leaves the partitions' clock pins
-out of the threshold stage's clock-pin slew swaps, which had moved the
-slices' clocks after the clock balance. Its scratch runs (T8s on the
-base, X7s on the ECO revision) bring the edge registers to none over
-30 ps in the base and 18 at SS in the ECO revision, but flat hold at FF
-in functional mode then misses by 0.1 ps on one scan input path. It has
-not been through a clean `make signoff` (`runs/physical_round10.rst`,
-section 4). f412b81 makes the floorplan stamps independent of the
-checkout's path.
+out of the threshold stage's clock-pin slew swaps, f412b81 makes the
+floorplan stamps independent of the checkout's path, and 32e202d gives
+the top's input-port paths 20 ps of hold margin in the repair after
+routing. One `make signoff` from a clean clone of afe1016 (which has
+all three), on an empty build folder, ran from 09:36 to 14:03 on
+22 December 2026 (`runs/physical_round11.rst`, runs S12, U16, T9, X8):
+
+- Base: SIGNOFF PASS for the slice (S12, figures as S11), the update
+  engine (U16, as U15) and the top (T9: setup +30.4 ps, hold +7.5 ps at
+  FF, 29 checks), and every own script of the base passes: flat timing
+  in both modes at SS and FF (functional hold at FF +3.6 ps), flat skew
+  56.7 / 47.1 ps, and no partition edge register over 30 ps (worst
+  25.1 ps at SS, 24.3 ps at FF). The base's edge-register row closes
+  with this run; the table above still gives release 1.0, and
+  `runs/signoff.csv` the base figures of this run (ECO rows of X7).
+- ECO revision: afe1016 blocked the tracks beside the clock wires in
+  the ECO route; the router then rewired 234 of 1,071 clock nets, the
+  ECO count's clock-net comparison failed, and the ECO top was not
+  signed off. Commit c469488 reverts it, and its ECO revision has not
+  been through a clean `make signoff`.
 
 Closed:
 
@@ -142,20 +154,15 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Clock skew across the hierarchy (`clock_skew` in `signoff/pending`):
-  in release 1.0, 27 of 1,723 partition edge registers lie more than
-  30 ps from the top registers they talk to at SS (worst 33.3 ps), none
-  at FF (26.6 ps); flat skew (56.7 and 47.1 ps) and the top's port
-  registers (8.6 and 10.2 ps) pass. The cause was found after the
-  release run started: the threshold stage gave the four slice clock
-  gates their SLVT twins after the clock balance had timed them, and
-  the slices' clocks came 7.1 ps earlier at SS. Commit 866b331 leaves
-  the gates as balanced; on its scratch run T8s no edge register is
-  over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF), but flat hold at FF
-  in functional mode misses by 0.1 ps on one path from `scan_in[2]`
-  into slice 0 (+0.9 ps in release 1.0), where the top's own view
-  reads a margin that flat timing does not (`runs/physical_round10.rst`,
-  section 4). That commit still needs a clean `make signoff`.
+- Clock skew across the hierarchy (`clock_skew` in `signoff/pending`),
+  ECO revision only. In release 1.0, 27 of 1,723 partition edge
+  registers lay over 30 ps at SS; the clean run of afe1016 (T9) has none
+  in the base. In the ECO revision the moved error bus couples onto the
+  east trunk of `clk` (4 fF from `err_sign_42_south_3_net` on
+  `clk_trunk_es_r3_net`), and the east taps come 9 to 11.7 ps later at
+  SS: 18 over 30 ps in scratch run X7s (worst 33.1 ps), 173 in X7.
+  Keep-outs beside the clock wires rewired the clock nets (X8) and were
+  reverted; holding the clock nets in that route was not tried.
 - ECO revision: the partitions are unchanged, their layouts equal the
   base's byte for byte, and sign-off 1.6d refuses their `frozen` check
   ("frozen.start is the final layout itself", again in release 1.0).
@@ -166,18 +173,10 @@ Open (each with its figure in `signoff/pending` or the run records):
   comparison of the GDS with the base's. The ECO top (X7) reads SIGNOFF
   PASS with 30 checks and its flat timing passes in both modes at both
   corners.
-- The ECO revision's edge registers: the error bus's wires leave the
-  north end of the east channel and run beside its middle, so the east
-  clock leaves, their wires unchanged, carry -36% to +62% of their base
-  load. In X7, 173 of 1,723 edge registers lie over 30 ps at SS (worst
-  41.3 ps), none at FF (27.8 ps). On the base of commit 866b331
-  (scratch X7s) 18 remain at SS (worst 33.1 ps). Keeping the moved
-  error bus's wires off the clock leaves' neighbouring tracks would be
-  the next step.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - CI takes 25 to 30 minutes against an aim of 20 (`.ci/run` with an
-  empty HOME at commit d0aa135: 14 passed, 0 failed, 27 min 46 s). The slice's global
+  empty HOME at commit afe1016: 14 passed, 0 failed, 26 min 53 s). The slice's global
   placement alone takes about 16 minutes and does not speed up with
   more threads, and the placed slice is what the utilization and
   floorplan checks read, so no check could be moved out of that path.
