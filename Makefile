@@ -411,7 +411,7 @@ eco-all: eco-sfe_slice eco-sfe_update eco-sfe_top
 # clock hold, at the ECO's thread count. The count's clock comparison
 # is seen to fail on a copy of the update engine with its clock touched.
 export ECO_ROUTE_THREADS
-ECO_ROUTE_SCRIPTS := flow/incremental_route.tcl eco/clock_hold.tcl eco/def_wires.py
+ECO_ROUTE_SCRIPTS := flow/incremental_route.tcl eco/clock_hold.tcl eco/def_wires.py eco/clock_keepout.py
 $(ECO_DIR)/sfe_top/6_eco.sha256: $(ECO_ROUTE_SCRIPTS)
 $(ECO_DIR)/sfe_top/6_vt.sha256:  $(ECO_ROUTE_SCRIPTS)
 

@@ -126,6 +126,42 @@ proc clock_nets {} {
     return $nets
 }
 
+# Nets of the tree between its buffers, the partitions and the clock
+# port. Their cells have one input and one output, so no register or
+# clock gate pin lies among them.
+proc tree_nets {} {
+    set nets {}
+    foreach net [clock_nets] {
+        set inner 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            set inputs 0
+            set outputs 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                switch [$mterm getIoType] {
+                    INPUT {incr inputs}
+                    OUTPUT {incr outputs}
+                    default {incr inputs 2}
+                }
+            }
+            if {$inputs != 1 || $outputs != 1} {
+                set inner 0
+                break
+            }
+        }
+        if {$inner} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # The router reads the guides of every net and stops on those of a
 # special net (DRT-0218). It crashed writing pin access back to the
 # database (dbITerm::setAccessPoint) while the held nets kept their
@@ -135,9 +171,8 @@ proc clock_nets {} {
 # release. A port stays on its net: the router crashed reading a port
 # without one. Returns what
 # release_clock_nets needs.
-proc hold_clock_nets {} {
+proc hold_clock_nets {nets} {
     set held {}
-    set nets [clock_nets]
     set events [clock_wire_events $nets]
     foreach net $nets {
         set guides {}
@@ -210,5 +245,66 @@ proc release_clock_nets {held} {
             $copy setIsJumper $jumper
             $copy setIsConnectedToTerm $term
         }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs beside the clock wires
+# ----------------------------------------------------------------------
+# A rerouted signal may take the track next to a clock wire. In X7s the
+# moved error bus ran beside the east trunk of clk on M5 for up to 47 um
+# (err_sign_42_south_3_net, 4 fF on clk_trunk_es_r3_net), and the east
+# registers' clock came up to 11.7 ps later at SS than in the base. So
+# for the route, the free tracks beside every run of 2 um or more of the
+# given nets on M4 to M7 are blocked, ECO_CLOCK_KEEPOUT tracks on each
+# side (2), and the blockages are removed again before the database is
+# written. The nets must be held as well: in X8 the router moved 234 of
+# 1,071 clock nets that lay beside keep-outs and were not held.
+proc clock_keepouts {nets tracks} {
+    if {[[block] getDefUnits] != [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        error "clock_hold.tcl: the DEF's units differ from the database's"
+    }
+    file mkdir $::out/eco
+    set def_file $::out/eco/keepout.def
+    set settings_file $::out/eco/keepout.txt
+    write_def $def_file
+    set tech [ord::get_db_tech]
+    set settings [open $settings_file w]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 4
+            || [$layer getRoutingLevel] > 7} {
+            continue
+        }
+        puts $settings "layer [$layer getName] [$layer getDirection] [$layer getPitch]\
+            [$layer getWidth] [$layer getSpacing]"
+    }
+    puts $settings "tracks $tracks"
+    puts $settings "shortest [expr {2 * [$tech getDbUnitsPerMicron]}]"
+    foreach net $nets {
+        puts $settings "clock [$net getName]"
+    }
+    close $settings
+
+    set python [env_or PYTHON_EXE python3]
+    set text [exec $python $::eco_dir/clock_keepout.py $def_file $settings_file]
+    set keepouts {}
+    foreach line [split $text "\n"] {
+        if {[llength $line] == 0} {
+            continue
+        }
+        lassign $line name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        if {[llength $line] != 5 || $layer eq "NULL"} {
+            error "clock_hold.tcl: unparsed keep-out '$line'"
+        }
+        lappend keepouts [odb::dbObstruction_create [block] $layer $x0 $y0 $x1 $y1]
+    }
+    puts "clock_hold: [llength $keepouts] keep-outs beside the clock wires"
+    return $keepouts
+}
+
+proc remove_keepouts {keepouts} {
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
     }
 }

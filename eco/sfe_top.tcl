@@ -361,20 +361,26 @@ if {[env_or STOP_AFTER ""] eq "global"} {
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-# Held through the route, the clock nets routed clean on the update
+# Held through the route, every clock net routed clean on the update
 # engine, but on the top the router stopped in its third pass (DRT-1231,
-# no access point for a flop's SE pin beside a held clock pin). The hold
-# is therefore left off unless ECO_CLOCK_HOLD is 1, and the count's clock
-# comparison fails the revision on any clock net that the route changed.
-set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+# no access point for a flop's SE pin beside a held clock pin). So only
+# the tree's nets between buffers, partitions and the clock port are
+# held (ECO_CLOCK_HOLD 1), none of which reaches a register or a clock
+# gate, with keep-outs beside them. The count's clock comparison fails
+# the revision on any clock net that the route changed, held or not.
+set hold_clocks [env_or ECO_CLOCK_HOLD 1]
 set held_clocks {}
+set keepouts {}
 if {$hold_clocks} {
-    set held_clocks [hold_clock_nets]
+    set tree [tree_nets]
+    set keepouts [clock_keepouts $tree [env_or ECO_CLOCK_KEEPOUT 2]]
+    set held_clocks [hold_clock_nets $tree]
 }
 set route_start [clock seconds]
 set drc_file $out/reports/eco_route_drc.rpt
 set markers [route_touched_nets $drc_file]
 set route_seconds [expr {[clock seconds] - $route_start}]
+remove_keepouts $keepouts
 if {$hold_clocks} {
     release_clock_nets $held_clocks
 }
@@ -390,6 +396,7 @@ puts $report [format "%-34s %14d" "Cells added" [llength [dict get $changes adde
 puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
 puts $report [format "%-34s %14d" "Cells removed" [llength [dict get $changes removed]]]
 puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
+puts $report [format "%-34s %14d" "Keep-outs beside clock wires" [llength $keepouts]]
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]

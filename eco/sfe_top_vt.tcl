@@ -153,17 +153,20 @@ global_route -end_incremental -congestion_report_file $out/reports/congestion_vt
 
 set markers 0
 set held_clocks {}
+set keepouts {}
 set route_start [clock seconds]
 set drc_file $out/reports/eco_vt_route_drc.rpt
-# The clock nets are held as in sfe_top.tcl, and only when
-# ECO_CLOCK_HOLD is 1.
-set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+# The tree's nets are held, with keep-outs, as in sfe_top.tcl.
+set hold_clocks [env_or ECO_CLOCK_HOLD 1]
 if {$rerouted > 0} {
     set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 8]
     if {$hold_clocks} {
-        set held_clocks [hold_clock_nets]
+        set tree [tree_nets]
+        set keepouts [clock_keepouts $tree [env_or ECO_CLOCK_KEEPOUT 2]]
+        set held_clocks [hold_clock_nets $tree]
     }
     set markers [route_touched_nets $drc_file]
+    remove_keepouts $keepouts
     if {$hold_clocks} {
         release_clock_nets $held_clocks
     }
@@ -175,6 +178,7 @@ restore_fill
 puts $report ""
 puts $report [format "%-34s %14d" "Cells moved by legalisation" [llength [dict get $changes moved]]]
 puts $report [format "%-34s %14d" "Clock nets held" [llength $held_clocks]]
+puts $report [format "%-34s %14d" "Keep-outs beside clock wires" [llength $keepouts]]
 puts $report [format "%-34s %14d" "Nets routed again" $rerouted]
 puts $report [format "%-34s %14d" "Router markers" $markers]
 puts $report [format "%-34s %14s" "Antenna violations" $antenna_count]
