@@ -400,11 +400,11 @@ $(ECO_DIR)/sfe_top/reports/eco_timing.txt: $(ECO_DIR)/sfe_top/reports/eco_timing
 		$(OPENROAD) eco/timing.tcl)
 	@cat $@
 
-.PHONY: eco-sfe_slice eco-sfe_update eco-sfe_top eco-all
+.PHONY: eco-sfe_slice eco-sfe_update eco-sfe_top eco-sfe_top-layout eco-all
 eco-sfe_slice:  $(ECO_DIR)/sfe_slice/6_final.gds $(ECO_DIR)/sfe_slice/reports/eco_count.txt
 eco-sfe_update: $(ECO_DIR)/sfe_update/6_final.gds $(ECO_DIR)/sfe_update/reports/eco_count.txt
-eco-sfe_top:    $(ECO_DIR)/sfe_top/6_final.gds $(ECO_DIR)/sfe_top/reports/eco_timing.txt \
-	$(ECO_DIR)/sfe_top/reports/eco_count.txt
+eco-sfe_top:    eco-sfe_top-layout $(ECO_DIR)/sfe_top/reports/eco_count.txt
+eco-sfe_top-layout: $(ECO_DIR)/sfe_top/6_final.gds $(ECO_DIR)/sfe_top/reports/eco_timing.txt
 eco-all: eco-sfe_slice eco-sfe_update eco-sfe_top
 
 # Both routes of the ECO top read the shared incremental route and the

@@ -71,7 +71,9 @@ For the same route, the free tracks beside the held nets' runs of 2 um
 or more on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are
 blocked by obstructions that ``clock_keepout.py`` finds in a DEF of the
 block, and the obstructions are removed before the database is
-written. Without them the moved error bus ran beside the east trunk on
+written. A keep-out stays one track further from the wires of a clock
+net that is not held, since the router moved such wires when a
+keep-out lay next to them. Without them the moved error bus ran beside the east trunk on
 M5 and slowed the east partitions' clock by up to 11.7 ps at SS.
 
 2.3 Threshold swaps and hold

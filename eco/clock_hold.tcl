@@ -283,6 +283,11 @@ proc clock_keepouts {nets tracks} {
     foreach net $nets {
         puts $settings "clock [$net getName]"
     }
+    foreach net [clock_nets] {
+        if {$net ni $nets} {
+            puts $settings "avoid [$net getName]"
+        }
+    }
     close $settings
 
     set python [env_or PYTHON_EXE python3]

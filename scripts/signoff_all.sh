@@ -68,7 +68,10 @@ done
 # The top's check 'levels' reads the partitions' verdicts on the same
 # GDS, and the ECO top's the base partitions' (above).
 task build_top "build_sfe_slice build_sfe_update" make sfe_top-final
-task build_eco_top "build_top build_eco_sfe_slice build_eco_sfe_update" make eco-sfe_top
+# The ECO top's count runs as a task of its own, so that a miss there
+# still leaves the revision's sign-off and own checks to run.
+task build_eco_top "build_top build_eco_sfe_slice build_eco_sfe_update" make eco-sfe_top-layout
+task eco_count_top "build_eco_top" make eco-sfe_top
 task signoff_sfe_top "build_top ~signoff_sfe_slice ~signoff_sfe_update" \
   signoff run signoff/sfe_top.toml -j "$top_jobs" --record
 task signoff_eco_sfe_top "build_eco_top ~signoff_sfe_slice ~signoff_sfe_update eco_gds_same_sfe_slice eco_gds_same_sfe_update" \
