@@ -56,24 +56,20 @@ route as in the base, and the count's clock comparison (section 4) fails
 the revision on any clock net whose cells, places or routing differ.
 
 The router rips up and reroutes any regular net in its windows, so
-``clock_hold.tcl`` holds the tree's nets between its buffers, the
-partitions and the clock port through the detailed route
+``clock_hold.tcl`` holds every clock net through the detailed route
 (``ECO_CLOCK_HOLD``, 1 by default). Each held net becomes a special net
 whose wiring, patches included, stands as special wires copied from a
 DEF of the block (``def_wires.py``). Its own wire is detached whole,
 and its cell pins and route guides are taken off. After the route the
-copy is removed, and the wire, the pins and the guides go back. Nets
-that reach a register or a clock gate are not held, because on the top
-the router stopped with DRT-1231 (no access point for a flop's ``SE``
-pin beside a held clock pin) when every clock net was held.
+copy is removed, and the wire, the pins and the guides go back. The
+copy must hold every layer: without its M1 and M2 shapes the rerouted
+nets crossed the held wires.
 
-For the same route, the free tracks beside the held nets' runs of 2 um
-or more on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are
+For the same route, the free tracks beside the clock nets' runs of
+2 um or more on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are
 blocked by obstructions that ``clock_keepout.py`` finds in a DEF of the
 block, and the obstructions are removed before the database is
-written. A keep-out stays one track further from the wires of a clock
-net that is not held, since the router moved such wires when a
-keep-out lay next to them. Without them the moved error bus ran beside the east trunk on
+written. Without them the moved error bus ran beside the east trunk on
 M5 and slowed the east partitions' clock by up to 11.7 ps at SS.
 
 2.3 Threshold swaps and hold

@@ -126,42 +126,6 @@ proc clock_nets {} {
     return $nets
 }
 
-# Nets of the tree between its buffers, the partitions and the clock
-# port. Their cells have one input and one output, so no register or
-# clock gate pin lies among them.
-proc tree_nets {} {
-    set nets {}
-    foreach net [clock_nets] {
-        set inner 1
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} {
-                continue
-            }
-            set inputs 0
-            set outputs 0
-            foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                switch [$mterm getIoType] {
-                    INPUT {incr inputs}
-                    OUTPUT {incr outputs}
-                    default {incr inputs 2}
-                }
-            }
-            if {$inputs != 1 || $outputs != 1} {
-                set inner 0
-                break
-            }
-        }
-        if {$inner} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
 # The router reads the guides of every net and stops on those of a
 # special net (DRT-0218). It crashed writing pin access back to the
 # database (dbITerm::setAccessPoint) while the held nets kept their
@@ -282,11 +246,6 @@ proc clock_keepouts {nets tracks} {
     puts $settings "shortest [expr {2 * [$tech getDbUnitsPerMicron]}]"
     foreach net $nets {
         puts $settings "clock [$net getName]"
-    }
-    foreach net [clock_nets] {
-        if {$net ni $nets} {
-            puts $settings "avoid [$net getName]"
-        }
     }
     close $settings
 

@@ -361,20 +361,20 @@ if {[env_or STOP_AFTER ""] eq "global"} {
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-# Held through the route, every clock net routed clean on the update
-# engine, but on the top the router stopped in its third pass (DRT-1231,
-# no access point for a flop's SE pin beside a held clock pin). So only
-# the tree's nets between buffers, partitions and the clock port are
-# held (ECO_CLOCK_HOLD 1), none of which reaches a register or a clock
-# gate, with keep-outs beside them. The count's clock comparison fails
-# the revision on any clock net that the route changed, held or not.
+# Every clock net is held through the route, with keep-outs beside it.
+# Holding only the tree's inner nets (X9) left the router free to move
+# seven leaf nets near their pins, and blocking tracks without holding
+# (X8) let it move 234. In round 10 the hold stopped the router with
+# DRT-1231 (no access point for a flop's SE pin beside a held clock
+# pin); on the base of T10 it routed clean (X9g). ECO_CLOCK_HOLD 0
+# leaves both off, and the count's clock comparison then fails the
+# revision on any clock net that the route changed.
 set hold_clocks [env_or ECO_CLOCK_HOLD 1]
 set held_clocks {}
 set keepouts {}
 if {$hold_clocks} {
-    set tree [tree_nets]
-    set keepouts [clock_keepouts $tree [env_or ECO_CLOCK_KEEPOUT 2]]
-    set held_clocks [hold_clock_nets $tree]
+    set keepouts [clock_keepouts [clock_nets] [env_or ECO_CLOCK_KEEPOUT 2]]
+    set held_clocks [hold_clock_nets [clock_nets]]
 }
 set route_start [clock seconds]
 set drc_file $out/reports/eco_route_drc.rpt

@@ -156,14 +156,13 @@ set held_clocks {}
 set keepouts {}
 set route_start [clock seconds]
 set drc_file $out/reports/eco_vt_route_drc.rpt
-# The tree's nets are held, with keep-outs, as in sfe_top.tcl.
+# The clock nets are held, with keep-outs, as in sfe_top.tcl.
 set hold_clocks [env_or ECO_CLOCK_HOLD 1]
 if {$rerouted > 0} {
     set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 8]
     if {$hold_clocks} {
-        set tree [tree_nets]
-        set keepouts [clock_keepouts $tree [env_or ECO_CLOCK_KEEPOUT 2]]
-        set held_clocks [hold_clock_nets $tree]
+        set keepouts [clock_keepouts [clock_nets] [env_or ECO_CLOCK_KEEPOUT 2]]
+        set held_clocks [hold_clock_nets [clock_nets]]
     }
     set markers [route_touched_nets $drc_file]
     remove_keepouts $keepouts
