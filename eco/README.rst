@@ -55,22 +55,25 @@ locked, through the steps that the flow's repair stage uses
 route as in the base, and the count's clock comparison (section 4) fails
 the revision on any clock net whose cells, places or routing differ.
 
-The router rips up and reroutes any regular net in its windows, so
-``clock_hold.tcl`` holds every clock net through the detailed route
-(``ECO_CLOCK_HOLD``, 1 by default). Each held net becomes a special net
+The router rips up and reroutes any regular net in its windows, the
+clock tree's too. In the default route the moved error bus runs beside
+the east trunk of ``clk`` on M5, and the east partitions' clock comes up
+to 11.7 ps later at SS than in the base, which leaves 18 partition edge
+registers over 30 ps (scratch run X7s).
+
+With ``ECO_CLOCK_HOLD`` set to 1, ``clock_hold.tcl`` holds every clock
+net through the detailed route. Each held net becomes a special net
 whose wiring, patches included, stands as special wires copied from a
 DEF of the block (``def_wires.py``). Its own wire is detached whole,
 and its cell pins and route guides are taken off. After the route the
-copy is removed, and the wire, the pins and the guides go back. The
-copy must hold every layer: without its M1 and M2 shapes the rerouted
-nets crossed the held wires.
-
-For the same route, the free tracks beside the clock nets' runs of
-2 um or more on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are
-blocked by obstructions that ``clock_keepout.py`` finds in a DEF of the
-block, and the obstructions are removed before the database is
-written. Without them the moved error bus ran beside the east trunk on
-M5 and slowed the east partitions' clock by up to 11.7 ps at SS.
+copy is removed, and the wire, the pins and the guides go back. For the
+same route, the free tracks beside the clock nets' runs of 2 um or more
+on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are blocked by
+obstructions that ``clock_keepout.py`` finds in a DEF of the block. The
+hold keeps every clock net and every edge register within 30 ps (run
+X9g), but the router does not judge corner spacing against special
+wires, and sign-off found four corner-spacing faults between rerouted
+nets and leaf clock wires. So the hold is off by default.
 
 2.3 Threshold swaps and hold
 ----------------------------

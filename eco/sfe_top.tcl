@@ -361,15 +361,17 @@ if {[env_or STOP_AFTER ""] eq "global"} {
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-# Every clock net is held through the route, with keep-outs beside it.
-# Holding only the tree's inner nets (X9) left the router free to move
-# seven leaf nets near their pins, and blocking tracks without holding
-# (X8) let it move 234. In round 10 the hold stopped the router with
-# DRT-1231 (no access point for a flop's SE pin beside a held clock
-# pin); on the base of T10 it routed clean (X9g). ECO_CLOCK_HOLD 0
-# leaves both off, and the count's clock comparison then fails the
+# With ECO_CLOCK_HOLD 1, every clock net is held through the route, with
+# keep-outs beside it, so that the moved error bus cannot couple onto
+# the east trunk (X7s: 18 edge registers over 30 ps at SS). It keeps
+# every clock net and the edge registers within 30 ps (X9g), but the
+# router does not judge corner spacing against the held wires, and
+# sign-off found four such faults between rerouted nets and leaf clock
+# wires. Rerouting such nets around an obstruction cleared five of the
+# six found after the route, but not the sixth (X9i). The hold is
+# therefore off by default, and the count's clock comparison fails the
 # revision on any clock net that the route changed.
-set hold_clocks [env_or ECO_CLOCK_HOLD 1]
+set hold_clocks [env_or ECO_CLOCK_HOLD 0]
 set held_clocks {}
 set keepouts {}
 if {$hold_clocks} {

@@ -156,8 +156,9 @@ set held_clocks {}
 set keepouts {}
 set route_start [clock seconds]
 set drc_file $out/reports/eco_vt_route_drc.rpt
-# The clock nets are held, with keep-outs, as in sfe_top.tcl.
-set hold_clocks [env_or ECO_CLOCK_HOLD 1]
+# The clock nets are held, with keep-outs, as in sfe_top.tcl, when
+# ECO_CLOCK_HOLD is 1.
+set hold_clocks [env_or ECO_CLOCK_HOLD 0]
 if {$rerouted > 0} {
     set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 8]
     if {$hold_clocks} {
