@@ -29,8 +29,12 @@ stopped after the update engine's runs; the ECO sign-off of X4 and runs
 X5 and X6 (commits c97831a and 9e19b8c) were made by hand on the build of
 91ec58c and a copy of it. Runs S11, U15, T8 and X7 are the clean ``make
 signoff`` of commit 84c050d, release 1.0; T8s and X7s are scratch runs of
-commit 866b331 on copies of the build of 91ec58c. The record of each run
-is named in the last column.
+commit 866b331 on copies of the build of 91ec58c. Runs S12, U16, T9
+and X8 are the clean ``make signoff`` of commit afe1016, runs S13, U17,
+T10 and X9 that of commit c041c6e, runs S14, U18, T11 and X10 that of
+commit 92fe223, and X9a to X9j scratch runs of the ECO top on copies of
+T10. The record of each run is named in the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -756,3 +760,143 @@ is named in the last column.
      - 0 markers
      - failed eco_count: 234 of 1,071 clock nets differ; not signed off; keep-outs reverted in c469488
      - physical_round11.rst
+   * - S13
+     - sfe_slice
+     - whole sign-off (make signoff of c041c6e)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - 81,345 cells; SIGNOFF PASS, 28 checks; ECO copy OPEN (frozen, tool)
+     - physical_round12.rst
+   * - U17
+     - sfe_update
+     - whole sign-off (make signoff of c041c6e)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - 9,039 cells; SIGNOFF PASS, 28 checks; ECO copy OPEN (frozen, tool)
+     - physical_round12.rst
+   * - T10
+     - sfe_top
+     - whole sign-off (make signoff of c041c6e)
+     - +30.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - SIGNOFF PASS, 29 checks; flat hold at FF +3.6 ps; edge registers 0 over 30 ps (25.1 / 24.3 ps)
+     - physical_round12.rst
+   * - X9
+     - sfe_top ECO
+     - ECO stages, tree nets held with keep-outs (make signoff of c041c6e)
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - failed eco_count: 7 of 1,071 clock nets differ; edge registers by hand 0 over 30 ps (25.8 / 22.2 ps); not signed off
+     - physical_round12.rst
+   * - X9a
+     - sfe_top ECO
+     - as X9, keep-outs beside runs of 10 um or more, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 5 of 1,071 clock nets differ
+     - physical_round12.rst
+   * - X9b
+     - sfe_top ECO
+     - as X9 without keep-outs, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 3 of 1,071 clock nets differ
+     - physical_round12.rst
+   * - X9c
+     - sfe_top ECO
+     - as X9, held copy without M1 and V1, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 7 of 1,071 clock nets differ
+     - physical_round12.rst
+   * - X9d
+     - sfe_top ECO
+     - as X9, held copy without M1 to V2, scratch
+     - --
+     - --
+     - --
+     - --
+     - 18 shorts
+     - 5 of 1,071 clock nets differ; sign-off routing 18 shorts on M2
+     - physical_round12.rst
+   * - X9e
+     - sfe_top ECO
+     - as X9d, keep-outs a track further from unheld clock wires, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 2 of 1,071 clock nets differ
+     - physical_round12.rst
+   * - X9f
+     - sfe_top ECO
+     - ECO stages of 43ffa4d, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 4 of 1,071 clock nets differ
+     - physical_round12.rst
+   * - X9g
+     - sfe_top ECO
+     - every clock net held with keep-outs (92fe223), scratch
+     - +9.2 (flat)
+     - 0
+     - +3.8 (flat)
+     - --
+     - 0 markers
+     - 0 of 1,071 clock nets differ; edge registers 0 over 30 ps (26.0 / 22.2 ps); sign-off FAIL: routing and drc, 4 corner-spacing faults against held clock wires
+     - physical_round12.rst
+   * - X9h
+     - sfe_top ECO
+     - as X9g with the router check in the stage, scratch
+     - --
+     - --
+     - --
+     - --
+     - 10,000 markers
+     - stopped: the check's router routed against the block as it stood
+     - physical_round12.rst
+   * - X9i
+     - sfe_top ECO
+     - as X9g with a reroute of new clock-fault nets, scratch
+     - --
+     - --
+     - --
+     - --
+     - 1 marker
+     - one of six new clock markers left after three rounds; not kept
+     - physical_round12.rst
+   * - X9j
+     - sfe_top ECO
+     - default route (ECO_CLOCK_HOLD 0, acc8bf3), scratch
+     - +14.8 (stage)
+     - 0
+     - +12.0 (stage)
+     - --
+     - routing pass
+     - 0 of 1,071 clock nets differ; 359 of 23,127 instances changed; edge registers 18 over 30 ps at SS (32.9 ps), 0 at FF; sign-off routing and LVS pass, DRC not ended at this commit
+     - physical_round12.rst

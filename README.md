@@ -75,23 +75,35 @@ Commits after the release: 866b331 leaves the partitions' clock pins
 out of the threshold stage's clock-pin slew swaps, f412b81 makes the
 floorplan stamps independent of the checkout's path, and 32e202d gives
 the top's input-port paths 20 ps of hold margin in the repair after
-routing. One `make signoff` from a clean clone of afe1016 (which has
-all three), on an empty build folder, ran from 09:36 to 14:03 on
-22 December 2026 (`runs/physical_round11.rst`, runs S12, U16, T9, X8):
+routing. Clean `make signoff` runs of afe1016 (runs S12, U16, T9, X8,
+`runs/physical_round11.rst`) and of c041c6e (runs S13, U17, T10, X9,
+18:02 to 20:20 on 22 December 2026, `runs/physical_round12.rst`) have
+all three:
 
-- Base: SIGNOFF PASS for the slice (S12, figures as S11), the update
-  engine (U16, as U15) and the top (T9: setup +30.4 ps, hold +7.5 ps at
-  FF, 29 checks), and every own script of the base passes: flat timing
-  in both modes at SS and FF (functional hold at FF +3.6 ps), flat skew
-  56.7 / 47.1 ps, and no partition edge register over 30 ps (worst
-  25.1 ps at SS, 24.3 ps at FF). The base's edge-register row closes
-  with this run; the table above still gives release 1.0, and
-  `runs/signoff.csv` the base figures of this run (ECO rows of X7).
-- ECO revision: afe1016 blocked the tracks beside the clock wires in
-  the ECO route; the router then rewired 234 of 1,071 clock nets, the
-  ECO count's clock-net comparison failed, and the ECO top was not
-  signed off. Commit c469488 reverts it, and its ECO revision has not
-  been through a clean `make signoff`.
+- Base: SIGNOFF PASS for the slice (S13, figures as S11), the update
+  engine (U17, as U15) and the top (T10: setup +30.4 ps, hold +7.5 ps
+  at FF, 29 checks), and every own script of the base passes: flat
+  timing in both modes at SS and FF (functional hold at FF +3.6 ps),
+  flat skew 56.7 / 47.1 ps, and no partition edge register over 30 ps
+  (worst 25.1 ps at SS, 24.3 ps at FF). The table above still gives
+  release 1.0, and `runs/signoff.csv` the base figures of these runs,
+  which are equal (ECO top: X7).
+- ECO revision: three ways of keeping the moved error bus off the
+  clock trunk were tried, and none gives both an untouched clock tree
+  and a clean layout. Keep-outs beside the clock wires alone let the
+  router rewire 234 of 1,071 clock nets (X8). With the tree's inner
+  nets held as well, the edge registers came within 30 ps (25.8 ps at
+  SS) and 7 leaf clock nets were rewired (X9). With every clock net
+  held (commit 92fe223, scratch run X9g), no clock net changes and the
+  edge registers pass (26.0 ps), but the router leaves four
+  corner-spacing faults against the held wires, so the ECO top fails
+  sign-off's routing and DRC checks. Commit acc8bf3 turns the
+  hold off by default, which routes the ECO as in X7s. On the base of
+  T10 (scratch run X9j) no clock net changes (359 of 23,127 instances
+  changed, 1.55%), sign-off's routing and LVS checks pass, and 18 edge
+  registers lie over 30 ps at SS (worst 32.9 ps, none at FF); X9j's
+  DRC and the clean `make signoff` of 92fe223 (runs S14, U18, T11,
+  X10) had not ended at this commit.
 
 Closed:
 
@@ -104,10 +116,12 @@ Closed:
   of 14 tests in 12 runs, written from the specification. It passes on
   RTL, with 90% line and branch coverage and the mutant bars met at every
   level.
-- Every level of the base signed off whole from one clean build, twice:
-  SIGNOFF PASS for the slice, the update engine and the top in the clean
-  runs of 91ec58c (S10, U13, T7) and of 84c050d (S11, U15, T8, release
-  1.0), and the ECO top in X7 of release 1.0.
+- Every level of the base signed off whole from one clean build, four
+  times: SIGNOFF PASS for the slice, the update engine and the top in
+  the clean runs of 91ec58c (S10, U13, T7), 84c050d (S11, U15, T8,
+  release 1.0), afe1016 (S12, U16, T9) and c041c6e (S13, U17, T10),
+  with every own script of the base passing in the last two; the ECO
+  top in X7 of release 1.0.
 - Every level routed by make with no router violation and a GDS:
   synthesis, scan-flop replacement, floorplan, power grid, placement
   with scan stitching, clock trees, routing, at the top a clock balance
@@ -155,14 +169,14 @@ Closed:
 Open (each with its figure in `signoff/pending` or the run records):
 
 - Clock skew across the hierarchy (`clock_skew` in `signoff/pending`),
-  ECO revision only. In release 1.0, 27 of 1,723 partition edge
-  registers lay over 30 ps at SS; the clean run of afe1016 (T9) has none
-  in the base. In the ECO revision the moved error bus couples onto the
-  east trunk of `clk` (4 fF from `err_sign_42_south_3_net` on
-  `clk_trunk_es_r3_net`), and the east taps come 9 to 11.7 ps later at
-  SS: 18 over 30 ps in scratch run X7s (worst 33.1 ps), 173 in X7.
-  Keep-outs beside the clock wires rewired the clock nets (X8) and were
-  reverted; holding the clock nets in that route was not tried.
+  ECO revision only, after three attempts. The base has no partition
+  edge register over 30 ps (T10). In the default ECO route the moved
+  error bus couples onto the east trunk of `clk` (4 fF from
+  `err_sign_42_south_3_net` on `clk_trunk_es_r3_net`) and the east taps
+  come 9 to 11.7 ps later at SS: 18 edge registers over 30 ps in X9j
+  (worst 32.9 ps), as in X7s (33.1 ps). Holding the clock nets with
+  keep-outs beside them (`ECO_CLOCK_HOLD=1`) removes the coupling but
+  leaves four corner-spacing faults (X9g, X10).
 - ECO revision: the partitions are unchanged, their layouts equal the
   base's byte for byte, and sign-off 1.6d refuses their `frozen` check
   ("frozen.start is the final layout itself", again in release 1.0).
@@ -175,8 +189,9 @@ Open (each with its figure in `signoff/pending` or the run records):
   corners.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
-- CI takes 25 to 30 minutes against an aim of 20 (`.ci/run` with an
-  empty HOME at commit afe1016: 14 passed, 0 failed, 26 min 53 s). The slice's global
+- CI takes 20 to 30 minutes against an aim of 20 (`.ci/run` with an
+  empty HOME at commit afe1016: 14 passed, 0 failed, 26 min 53 s; the
+  CI run of commit 1234f0d: 20 min 34 s). The slice's global
   placement alone takes about 16 minutes and does not speed up with
   more threads, and the placed slice is what the utilization and
   floorplan checks read, so no check could be moved out of that path.
