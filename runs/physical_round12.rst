@@ -222,7 +222,7 @@ Run X9h made the check in the ECO stage's own session. The router that
 the check loaded then routed the edits against the block as it stood at
 the check, and after nine passes still had 10,000 markers (X9g: 1,781,
 42, 8, 0); the run was stopped. In X9i each check runs on a copy of the
-block in a session of its own (``eco/drc_check.tcl``).
+block in a session of its own. Neither version is kept in the flow.
 
 X9i repaired in three rounds after the first route, with the router's
 passes as in X9g:
