@@ -893,10 +893,50 @@ column.
    * - X9j
      - sfe_top ECO
      - default route (ECO_CLOCK_HOLD 0, acc8bf3), scratch
-     - +14.8 (stage)
+     - +15.2
      - 0
-     - +12.0 (stage)
+     - +12.1
      - --
      - routing pass
-     - 0 of 1,071 clock nets differ; 359 of 23,127 instances changed; edge registers 18 over 30 ps at SS (32.9 ps), 0 at FF; sign-off routing and LVS pass, DRC not ended at this commit
+     - 0 of 1,071 clock nets differ; 359 of 23,127 instances changed; edge registers 18 over 30 ps at SS (32.9 ps), 0 at FF; SIGNOFF PASS, 30 checks (setup +15.2, hold +12.1 ps)
+     - physical_round12.rst
+   * - S14
+     - sfe_slice
+     - whole sign-off (make signoff of 92fe223)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks
+     - physical_round12.rst
+   * - U18
+     - sfe_update
+     - whole sign-off (make signoff of 92fe223)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks
+     - physical_round12.rst
+   * - T11
+     - sfe_top
+     - whole sign-off (make signoff of 92fe223)
+     - +30.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - SIGNOFF PASS, 29 checks; flat timing and skew of the base pass
+     - physical_round12.rst
+   * - X10
+     - sfe_top ECO
+     - every clock net held (make signoff of 92fe223)
+     - --
+     - --
+     - --
+     - --
+     - 4 faults
+     - 0 of 1,071 clock nets differ; SIGNOFF FAIL: routing and drc, corner spacing against held clock wires (as X9g)
      - physical_round12.rst

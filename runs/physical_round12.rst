@@ -255,25 +255,35 @@ and the coupling is back:
                          against out_data_n[617]_reg/CLK), 18 over 30 ps
    PASS  edge_registers  clk fast: worst 25.8 ps, 0 over 30 ps
 
-X9j's sign-off had not reached its DRC check when this record was
-written.
+X9j's whole sign-off (``signoff/sfe_top_eco.toml`` by hand, with the
+base partitions' runs for ``levels``) reads SIGNOFF PASS with 30
+checks: setup +15.2 ps at SS, hold +12.1 ps, 226.4 mW.
 
 3 Clean make signoff of 92fe223
 ===============================
 
 The clone of commit 92fe223 (every clock net held, and the ECO top's
 count as a task of its own) was made at 21:24, and ``make signoff``
-started on an empty build folder. When this record was written, the
-slice (S14) and the update engine (U18) had signed off with SIGNOFF
-PASS and 28 checks each, as S13 and U17, and the ECO top (X10) had
-routed and passed its count with the figures of X9g:
+ran on an empty build folder from 21:24. The base signed off as in
+run 1: SIGNOFF PASS for the slice (S14), the update engine (U18) and
+the top (T11, 29 checks), with flat timing and skew of the base passing
+again (functional hold at FF +3.6 ps, no edge register over 30 ps).
+The ECO top (X10) reproduced X9g: its count passed and its sign-off
+failed on the same four faults.
 
 .. code-block:: text
 
    PASS  eco_changed   sfe_top: 302 of 23127 instances changed (1.31%, limit 3%)
    PASS  clock_nets    sfe_top: 0 of 1071 clock nets differ from the base
+   FAIL  routing       5 of 7 items passed
+         fail rules/Corner_Spacing/M3: 3 ... fail rules/Corner_Spacing/M4: 1
+   FAIL  drc           3 of 4 items passed (rule M3.S.6, 3)
+   SIGNOFF FAIL sfe_top_eco (not signed off): 28 passed; failed: routing, drc
 
-The sign-off of the top (T11) and of the ECO revision were running.
+With the ECO top's count as its own task, the hand-off ran too. The
+ECO slice's sign-off was still running at this commit; the ECO top's
+flat timing and skew, which wait for the ECO sign-offs to pass, did not
+run.
 
 4 What was not run
 ==================
@@ -286,4 +296,5 @@ route, 18 over 30 ps at SS (worst 32.9 ps, X9j). Not tried: a reroute
 that moves the pin access of the one net left in X9i, and steering the
 error bus away from the trunks in the global route instead of blocking
 tracks for the detailed route. Commit acc8bf3 has not been through a
-clean ``make signoff``; its ECO route is that of X9j and X7s.
+clean ``make signoff``; its ECO route is that of X9j and X7s, whose
+sign-off passes.

@@ -100,10 +100,12 @@ all three:
   sign-off's routing and DRC checks. Commit acc8bf3 turns the
   hold off by default, which routes the ECO as in X7s. On the base of
   T10 (scratch run X9j) no clock net changes (359 of 23,127 instances
-  changed, 1.55%), sign-off's routing and LVS checks pass, and 18 edge
-  registers lie over 30 ps at SS (worst 32.9 ps, none at FF); X9j's
-  DRC and the clean `make signoff` of 92fe223 (runs S14, U18, T11,
-  X10) had not ended at this commit.
+  changed, 1.55%), the ECO top reads SIGNOFF PASS with 30 checks (setup
+  +15.2 ps, hold +12.1 ps), and 18 edge registers lie over 30 ps at SS
+  (worst 32.9 ps, none at FF). The clean `make signoff` of 92fe223
+  (runs S14, U18, T11, X10) signed off the base again and reproduced
+  X9g's four faults in the ECO top. Commit acc8bf3 itself has not been
+  through a clean `make signoff`.
 
 Closed:
 
