@@ -61,19 +61,42 @@ the east trunk of ``clk`` on M5, and the east partitions' clock comes up
 to 11.7 ps later at SS than in the base, which leaves 18 partition edge
 registers over 30 ps (scratch run X7s).
 
-With ``ECO_CLOCK_HOLD`` set to 1, ``clock_hold.tcl`` holds every clock
-net through the detailed route. Each held net becomes a special net
+So ``clock_hold.tcl`` holds the clock nets of the east channel through
+both detailed routes of the ECO (``ECO_CLOCK_HOLD`` east, the default):
+every net of either clock whose cells all stand east of the partitions,
+430 of 1,071 on the base of T10. Each held net becomes a special net
 whose wiring, patches included, stands as special wires copied from a
 DEF of the block (``def_wires.py``). Its own wire is detached whole,
 and its cell pins and route guides are taken off. After the route the
 copy is removed, and the wire, the pins and the guides go back. For the
-same route, the free tracks beside the clock nets' runs of 2 um or more
+same route, the free tracks beside the held nets' runs of 2 um or more
 on M4 to M7, two on each side (``ECO_CLOCK_KEEPOUT``), are blocked by
-obstructions that ``clock_keepout.py`` finds in a DEF of the block. The
-hold keeps every clock net and every edge register within 30 ps (run
-X9g), but the router does not judge corner spacing against special
-wires, and sign-off found four corner-spacing faults between rerouted
-nets and leaf clock wires. So the hold is off by default.
+obstructions that ``clock_keepout.py`` finds in a DEF of the block. A
+keep-out stays a track further from the wires of a clock net that is
+not held, since the router moves such a wire when a blockage stands on
+the track next to it.
+
+The held set is the smallest that served. The following routes were
+tried on the base of T10:
+
+========  ============================================  ============  ===================  ================
+Setting   Held nets and keep-outs                       Clock nets    Edge registers, SS   Sign-off
+                                                        changed
+========  ============================================  ============  ===================  ================
+0         none (X9j)                                    0             32.9 ps, 18 over     PASS
+all       all 1,071, keep-outs beside all (X9g)         0             26.0 ps              routing, DRC
+          66 trunk and tap nets of the east channel,    1             25.8 ps              not run
+          keep-outs beside them (X11a)
+east      430 nets of the east channel (X11b)           0             25.8 ps              PASS
+========  ============================================  ============  ===================  ================
+
+With every clock net held, the router left four corner-spacing faults
+between rerouted nets and leaf clock wires at the west edge, where the
+base already has router markers that sign-off accepts. The router does
+not judge corner spacing against special wires. Holding the trunks
+alone let it move the pin access of one short net between delay
+buffers in the east channel. ``ECO_CLOCK_HOLD`` 0 and all remain
+settings.
 
 2.3 Threshold swaps and hold
 ----------------------------

@@ -126,6 +126,54 @@ proc clock_nets {} {
     return $nets
 }
 
+# Clock nets whose cells all stand east of the partitions, in the
+# channel that the moved error bus runs through: the trunks, taps,
+# leaves and delay buffers of both clocks there.
+proc east_channel_nets {nets} {
+    set east ""
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set edge [[$inst getBBox] xMax]
+            if {$east eq "" || $edge > $east} {
+                set east $edge
+            }
+        }
+    }
+    set found {}
+    foreach net $nets {
+        set iterms [$net getITerms]
+        set inside [expr {[llength $iterms] > 0}]
+        foreach iterm $iterms {
+            if {[[[$iterm getInst] getBBox] xMin] < $east} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Clock nets held through an ECO route, by ECO_CLOCK_HOLD
+proc clock_nets_to_hold {setting} {
+    switch -- $setting {
+        0 {
+            return {}
+        }
+        1 - all {
+            return [clock_nets]
+        }
+        east {
+            return [east_channel_nets [clock_nets]]
+        }
+        default {
+            error "clock_hold.tcl: ECO_CLOCK_HOLD must be 0, 1, all or east, not '$setting'"
+        }
+    }
+}
+
 # The router reads the guides of every net and stops on those of a
 # special net (DRT-0218). It crashed writing pin access back to the
 # database (dbITerm::setAccessPoint) while the held nets kept their
@@ -246,6 +294,11 @@ proc clock_keepouts {nets tracks} {
     puts $settings "shortest [expr {2 * [$tech getDbUnitsPerMicron]}]"
     foreach net $nets {
         puts $settings "clock [$net getName]"
+    }
+    foreach net [clock_nets] {
+        if {$net ni $nets} {
+            puts $settings "avoid [$net getName]"
+        }
     }
     close $settings
 

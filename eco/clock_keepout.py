@@ -198,6 +198,7 @@ def main():
     def_path, settings_path = sys.argv[1:3]
     layers = {}
     clocks = set()
+    avoids = set()
     tracks = 2
     shortest = 1000
     with open(settings_path) as handle:
@@ -209,6 +210,8 @@ def main():
                                 "width": int(width), "spacing": int(spacing)}
             elif words[0] == "clock":
                 clocks.add(words[1])
+            elif words[0] == "avoid":
+                avoids.add(words[1])
             elif words[0] == "tracks":
                 tracks = int(words[1])
             elif words[0] == "shortest":
@@ -230,8 +233,14 @@ def main():
                 continue
             clock = words[1] in clocks
             found, net_runs = net_boxes(words[2:], layers, vias)
+            # A keep-out stays a track further from the wires of a
+            # clock net that is not held, which the router would move
+            margin = 0
             for layer, box in found:
-                boxes[layer].append(box)
+                if words[1] in avoids:
+                    margin = layers[layer]["pitch"]
+                boxes[layer].append((box[0] - margin, box[1] - margin,
+                                     box[2] + margin, box[3] + margin))
             if clock:
                 runs.extend(run for run in net_runs
                             if abs(run[1][0] - run[2][0]) + abs(run[1][1] - run[2][1]) >= shortest)

@@ -361,31 +361,29 @@ if {[env_or STOP_AFTER ""] eq "global"} {
 # ----------------------------------------------------------------------
 # Detailed route of the touched nets
 # ----------------------------------------------------------------------
-# With ECO_CLOCK_HOLD 1, every clock net is held through the route, with
-# keep-outs beside it, so that the moved error bus cannot couple onto
-# the east trunk (X7s: 18 edge registers over 30 ps at SS). It keeps
-# every clock net and the edge registers within 30 ps (X9g), but the
-# router does not judge corner spacing against the held wires, and
-# sign-off found four such faults between rerouted nets and leaf clock
-# wires. Rerouting such nets around an obstruction cleared five of the
-# six found after the route, but not the sixth (X9i). The hold is
-# therefore off by default, and the count's clock comparison fails the
-# revision on any clock net that the route changed.
-set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+# The moved error bus runs up the east channel beside the trunks of
+# both clocks. Routed freely, it took the M5 tracks next to the trunk of
+# clk, and the east partitions' clock came up to 11.7 ps later at SS
+# (X7s: 18 edge registers over 30 ps). So the clock nets of that channel
+# are held through the route (ECO_CLOCK_HOLD east), with the tracks
+# beside them blocked. Holding every clock net (all) kept the edge
+# registers too, but the router does not judge corner spacing against
+# held wires, and sign-off found four such faults at leaf clock pins on
+# the west edge (X9g). Holding only the east trunks let the router move
+# one short clock net between delay buffers (X11a).
+set held_nets [clock_nets_to_hold [env_or ECO_CLOCK_HOLD east]]
 set held_clocks {}
 set keepouts {}
-if {$hold_clocks} {
-    set keepouts [clock_keepouts [clock_nets] [env_or ECO_CLOCK_KEEPOUT 2]]
-    set held_clocks [hold_clock_nets [clock_nets]]
+if {[llength $held_nets] > 0} {
+    set keepouts [clock_keepouts $held_nets [env_or ECO_CLOCK_KEEPOUT 2]]
+    set held_clocks [hold_clock_nets $held_nets]
 }
 set route_start [clock seconds]
 set drc_file $out/reports/eco_route_drc.rpt
 set markers [route_touched_nets $drc_file]
 set route_seconds [expr {[clock seconds] - $route_start}]
 remove_keepouts $keepouts
-if {$hold_clocks} {
-    release_clock_nets $held_clocks
-}
+release_clock_nets $held_clocks
 
 set antenna_count [check_antennas -report_file $out/reports/eco_antennas.txt]
 

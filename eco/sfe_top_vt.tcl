@@ -156,20 +156,17 @@ set held_clocks {}
 set keepouts {}
 set route_start [clock seconds]
 set drc_file $out/reports/eco_vt_route_drc.rpt
-# The clock nets are held, with keep-outs, as in sfe_top.tcl, when
-# ECO_CLOCK_HOLD is 1.
-set hold_clocks [env_or ECO_CLOCK_HOLD 0]
+# The clock nets are held, with keep-outs, as in sfe_top.tcl.
+set held_nets [clock_nets_to_hold [env_or ECO_CLOCK_HOLD east]]
 if {$rerouted > 0} {
     set ::env(ROUTE_THREADS) [env_or ECO_ROUTE_THREADS 8]
-    if {$hold_clocks} {
-        set keepouts [clock_keepouts [clock_nets] [env_or ECO_CLOCK_KEEPOUT 2]]
-        set held_clocks [hold_clock_nets [clock_nets]]
+    if {[llength $held_nets] > 0} {
+        set keepouts [clock_keepouts $held_nets [env_or ECO_CLOCK_KEEPOUT 2]]
+        set held_clocks [hold_clock_nets $held_nets]
     }
     set markers [route_touched_nets $drc_file]
     remove_keepouts $keepouts
-    if {$hold_clocks} {
-        release_clock_nets $held_clocks
-    }
+    release_clock_nets $held_clocks
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
 set antenna_count [check_antennas -report_file $out/reports/eco_vt_antennas.txt]
