@@ -165,12 +165,12 @@ Level           Clock         SS                        TT                      
 The top's ``clk`` port registers lie within 8.3 ps of their mean at SS,
 8.4 ps at TT and 9.6 ps at FF (run T7). The ECO revision carries the
 partitions' views over unchanged. The ECO top keeps the base's clock tree
-cells and wires: in runs X4 and X6 none of its 1,071 clock nets differs
-from the base's (``eco/README.rst``). The extracted load of the east clock
-leaves changes beside the moved error bus, so the clock of the east
-registers moves by a few ps: the port registers lie within 13.1 ps of
-their mean at SS and 8.9 ps at FF (run X6, flat). Its hand-off views carry
-the figure measured when they are written (section 7).
+cells and wires: in run X12 none of its 1,071 clock nets differs from the
+base's (``eco/README.rst``). The ECO route keeps the moved error bus off
+the tracks beside the east channel's clock wires, so the clock of the
+east registers moves by less than a ps: the port registers lie within
+8.2 ps of their mean at SS and 9.8 ps at FF (run X12, flat). Its hand-off
+views carry the figure measured when they are written (section 7).
 
 3.3 Resets
 ----------
@@ -358,7 +358,7 @@ Item                                       Base          ECO revision
 ``err_valid``, ``err_sign`` edge           north         south, 144.8 to 157.1 um
 ``err_valid``, ``err_sign`` input delay    424 ps        471 ps
 ``out_valid``, ``out_data`` output delay   376 ps        489 ps
-Top instances changed                      --            373 of 22,843 (1.63%)
+Top instances changed                      --            308 of 23,127 (1.33%)
 Partition instances changed                --            0
 =========================================  ============  ==========================
 
@@ -367,14 +367,12 @@ clock tree's cells are the same in both revisions. The ECO revision is made
 by scripts on the routed databases of the base and is equivalent to the same
 RTL. It changes at most 3% of the instances of any level, counted against the
 base, and the count of each level is delivered with its views. The counts
-above are those of run X6, made by ``make eco-sfe_top`` of commit 9e19b8c
-on the base of runs S10, U13 and T7 (the clean ``make signoff`` of
-commit 91ec58c), and of run X7 in release 1.0, whose databases equal
-X6's.
+above are those of run X12, the clean ``make signoff`` of commit f7af72e,
+on the base of runs S15, U19 and T12.
 
-The ECO top's sign-off (run X6, SIGNOFF PASS) reads setup +21.1 ps at SS,
-on the error bus at its 471 ps budget, and hold +11.9 ps at FF; flat timing
-across the hierarchy holds at FF by 0.7 ps. None of its 1,071 clock nets
+The ECO top's sign-off (run X12, SIGNOFF PASS) reads setup +10.7 ps at SS,
+on the error bus at its 471 ps budget, and hold +12.3 ps at FF; flat timing
+across the hierarchy holds at FF by 3.7 ps. None of its 1,071 clock nets
 differs from the base's. Its partitions are the base's, byte for byte. The
 revision's sign-off state is given in the README and ``eco/README.rst``.
 
@@ -419,7 +417,7 @@ add to 2.33% on VDD and 2.23% on VSS, within 3%. Sign-off adds the bank
 view's clock energy to the locked 0.5 mW of each bank, which gives 3.39 mW a
 bank, and the update engine's grid is sized for that. The ECO revision keeps
 the M8 and M9 layers and the power grid of the base. Its top drops 1.19% on
-VDD and 1.45% on VSS (run X6), 1.99% and 2.23% with the update engine: the
+VDD and 1.45% on VSS (run X12), 1.99% and 2.23% with the update engine: the
 base top's worst VDD point (1.53%) lay at an error bus repeater in the east
 channel, which the ECO moves.
 

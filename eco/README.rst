@@ -56,7 +56,7 @@ route as in the base, and the count's clock comparison (section 4) fails
 the revision on any clock net whose cells, places or routing differ.
 
 The router rips up and reroutes any regular net in its windows, the
-clock tree's too. In the default route the moved error bus runs beside
+clock tree's too. Routed freely, the moved error bus runs beside
 the east trunk of ``clk`` on M5, and the east partitions' clock comes up
 to 11.7 ps later at SS than in the base, which leaves 18 partition edge
 registers over 30 ps (scratch run X7s).
@@ -87,7 +87,7 @@ Setting   Held nets and keep-outs                       Clock nets    Edge regis
 all       all 1,071, keep-outs beside all (X9g)         0             26.0 ps              routing, DRC
           66 trunk and tap nets of the east channel,    1             25.8 ps              not run
           keep-outs beside them (X11a)
-east      430 nets of the east channel (X11b)           0             25.8 ps              PASS
+east      430 nets of the east channel (X11b, X12)      0             25.8 ps              PASS
 ========  ============================================  ============  ===================  ================
 
 With every clock net held, the router left four corner-spacing faults

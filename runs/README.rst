@@ -33,8 +33,9 @@ commit 866b331 on copies of the build of 91ec58c. Runs S12, U16, T9
 and X8 are the clean ``make signoff`` of commit afe1016, runs S13, U17,
 T10 and X9 that of commit c041c6e, runs S14, U18, T11 and X10 that of
 commit 92fe223, and X9a to X9j scratch runs of the ECO top on copies of
-T10. The record of each run is named in the last
-column.
+T10. X11a and X11b are scratch runs of the ECO top on copies of T10,
+and runs S15, U19, T12 and X12 the clean ``make signoff`` of commit
+f7af72e. The record of each run is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -940,3 +941,63 @@ column.
      - 4 faults
      - 0 of 1,071 clock nets differ; SIGNOFF FAIL: routing and drc, corner spacing against held clock wires (as X9g)
      - physical_round12.rst
+   * - X11a
+     - sfe_top ECO
+     - east trunks and taps held with keep-outs, scratch
+     - --
+     - --
+     - --
+     - --
+     - 0 markers
+     - 1 of 1,071 clock nets differ (a delay-buffer net's pin access); edge registers 25.8 ps at SS, 22.5 ps at FF
+     - physical_round13.rst
+   * - X11b
+     - sfe_top ECO
+     - every clock net of the east channel held with keep-outs (f7af72e), scratch
+     - +10.7
+     - 0
+     - +12.3
+     - --
+     - routing pass
+     - 0 of 1,071 clock nets differ; 308 of 23,127 instances changed; edge registers 25.8 ps at SS, 22.5 ps at FF, none over 30 ps; SIGNOFF PASS, 30 checks
+     - physical_round13.rst
+   * - S15
+     - sfe_slice
+     - whole sign-off (make signoff of f7af72e)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks
+     - physical_round13.rst
+   * - U19
+     - sfe_update
+     - whole sign-off (make signoff of f7af72e)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks
+     - physical_round13.rst
+   * - T12
+     - sfe_top
+     - whole sign-off (make signoff of f7af72e)
+     - +30.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - SIGNOFF PASS, 29 checks; flat timing and skew of the base pass
+     - physical_round13.rst
+   * - X12
+     - sfe_top ECO
+     - east channel's clock nets held (make signoff of f7af72e)
+     - +10.7
+     - 0
+     - +12.3
+     - --
+     - pass
+     - 0 of 1,071 clock nets differ; 308 of 23,127 instances changed; edge registers 25.8 ps at SS, 22.5 ps at FF, none over 30 ps; flat timing passes; SIGNOFF PASS, 30 checks
+     - physical_round13.rst

@@ -46,19 +46,19 @@ sfe_top,timed_endpoints,11226
 sfe_top,wire_length_um,194325
 sfe_top_eco,bench_latency_cycles,10
 sfe_top_eco,bench_samples_per_cycle,32
-sfe_top_eco,cell_area_um2,1806.32
+sfe_top_eco,cell_area_um2,1827.85
 sfe_top_eco,core_area_um2,114946
 sfe_top_eco,die_area_um2,116871
 sfe_top_eco,excepted_endpoints,364
 sfe_top_eco,exceptions,16
-sfe_top_eco,hold_slack_ns,0.011891
+sfe_top_eco,hold_slack_ns,0.012318
 sfe_top_eco,max_delays_ns,0.941
 sfe_top_eco,period_ns,0.941
-sfe_top_eco,power_mw,226.417
-sfe_top_eco,setup_slack_ns,0.021132
+sfe_top_eco,power_mw,226.407
+sfe_top_eco,setup_slack_ns,0.010723
 sfe_top_eco,synth_cells,4746
 sfe_top_eco,timed_endpoints,11226
-sfe_top_eco,wire_length_um,192267
+sfe_top_eco,wire_length_um,192424
 sfe_update,bench_latency_cycles,10
 sfe_update,bench_samples_per_cycle,32
 sfe_update,cell_area_um2,1338.43

@@ -14,98 +14,83 @@ correlation with the error signs from carrier recovery. The design has
 three levels: four `sfe_slice` partitions, one `sfe_update` partition and
 the `sfe_top`, with 12 memories.
 
-<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T7 (T8 equals it)">
+<img src="runs/pictures/sfe_top_route.png" height="360" alt="sfe_top routed, run T12">
 
-*The top level routed with its five partitions, north at the top (run T7; the database of T8 in release 1.0 is the same).*
+*The top level routed with its five partitions, north at the top (run T12).*
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of
-release 1.0: one `make signoff` from a clean clone of commit 84c050d, on
-an empty build folder, which rebuilt and signed off both revisions at
-every level (runs S11, U15, T8 and X7, recorded in
-`runs/physical_round10.rst`). The RTL is that of commit f72bb03. Every
-database of that run equals the one of the clean run of 91ec58c (S10,
-U13, T7) or of the ECO run X6 byte for byte, and the figures are the
-same.
+The table compares the specification's targets with the figures of one
+`make signoff` from a clean clone of commit f7af72e, on an empty build
+folder, which rebuilt and signed off both revisions at every level
+(runs S15, U19, T12 and X12, recorded in `runs/physical_round13.rst`).
+The RTL is that of commit f72bb03. Every routed database of that run
+equals the one of the clean run of c041c6e (S13, U17, T10) and of the
+scratch ECO run X11b byte for byte. Later commits change only records
+and documents.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +36.4 ps | sign-off S11, U15, T8 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S11, U15, T8 |
-| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T8 |
-| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T8 |
-| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S11, U15, T8 |
-| Standard cells, routed | | 81,345 | 9,039 | 22,838 | S11, U15, T8 |
-| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S11, U15, T8 |
-| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S11, U15, T8 |
-| SLVT share, routed | at most 35% | 17.5% | 4.8% | 10.1% | check_vt_share.tcl on S11, U15, T8 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +30.4 ps | sign-off S15, U19, T12 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S15, U19, T12 |
+| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T12 |
+| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T12 |
+| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S15, U19, T12 |
+| Standard cells, routed | | 81,345 | 9,039 | 23,122 | utilization.tcl on S15, U19, T12 |
+| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S15, U19, T12 |
+| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S15, U19, T12 |
+| SLVT share, routed | at most 35% | 17.5% | 4.8% | 9.8% | check_vt_share.tcl on S15, U19, T12 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
-| Top port registers around their mean | 30 ps | | | 8.6 ps at SS, 10.2 ps at FF, flat (1,219 registers) | clock_skew.tcl on S11, U15, T8 |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +184.1 ps, hold +16.2 / +0.9 ps at SS / FF; shift: setup +270.0 / +518.7 ps, hold +16.2 / +1.5 ps at SS / FF | flat_timing.tcl on S11, U15, T8 |
-| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: 27 of 1,723 over 30 ps at SS (worst 33.3 ps), none at FF (worst 26.6 ps); commit 866b331 after the release: none over (scratch T8s) | clock_skew.tcl on S11, U15, T8 |
+| Top port registers around their mean | 30 ps | | | 8.5 ps at SS, 10.2 ps at FF, flat (1,219 registers); ECO revision 8.2 and 9.8 ps | clock_skew.tcl on S15, U19, T12, X12 |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +179.2 ps, hold +23.9 / +3.6 ps at SS / FF; shift: setup +270.8 / +519.0 ps, hold +23.9 / +3.6 ps at SS / FF; ECO revision: setup +9.2 / +164.9 ps, hold +25.1 / +3.7 ps (func), shift setup +270.0 / +518.8 ps, hold +25.1 / +3.7 ps | flat_timing.tcl on S15, U19, T12, X12 |
+| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: none of 1,723 over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF); ECO revision: 57.1 / 46.8 ps, edge registers none over 30 ps (worst 25.8 ps at SS, 22.5 ps at FF) | clock_skew.tcl on S15, U19, T12, X12 |
 | Clock pin slew at TT | 60 ps | pass | pass | pass, 37.4 ps | sign-off |
 | Slew | 320 ps | 268.1 ps at SS | 233.7 ps at SS | 243.5 ps at SS | sign-off |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S11, U15, T8 |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S15, U19, T12 |
 | DRC and LVS | clean | pass | pass | pass (237 of 1,184 windows drawn) | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S11, U15, T8 |
-| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout, again in X7) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | X7: 373 of 22,843 changed (1.63%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +21.1 ps (error bus at 471 ps), hold +11.9 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +0.7 ps) | X7 (as X6), `eco/README.rst` |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S15, U19, T12 |
+| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout, again in X12) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | 308 of 23,127 changed (1.33%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +10.7 ps (error bus at 471 ps), hold +12.3 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +3.7 ps) | X12, `eco/README.rst` |
 
 ## Status
 
 RTL freeze is declared at commit f72bb03. Later RTL changes need a
 reason from a report, a review or a failing test.
 
-Release 1.0 is commit 84c050d (tag `release-1.0`). One `make signoff`
-from a clean clone of it, on an empty build folder, ran from 01:33 to
-06:29 on 22 December 2026 (4 h 56 min) and gave the figures above,
-which were compared with this README before the release was declared.
-It is not fully signed off:
+Release 1.0 is commit 84c050d (tag `release-1.0`, runs S11, U15, T8
+and X7, `runs/physical_round10.rst`). It was not fully signed off: 27
+partition edge registers lay over 30 ps at SS in the base and 173 in
+the ECO revision.
 
-- Sign-off: SIGNOFF PASS for the slice (S11), the update engine (U15),
-  the top (T8) and the ECO top (X7). The ECO slice and update engine
-  read SIGNOFF OPEN with 28 checks passing and only `frozen` open, which
-  sign-off 1.6d refuses on a layout that equals its start (rows
-  starting "tool:" in `signoff/pending`).
-- Own scripts: every one passes but the edge-register rule of
-  `clock_skew.tcl`, 27 of 1,723 over 30 ps at SS in the base and 173
-  in the ECO revision, none at FF (`clock_skew` in `signoff/pending`).
+The figures above come from one `make signoff` from a clean clone of
+commit f7af72e, on an empty build folder, from 01:41 to 04:05 on 23
+December 2026 (2 h 24 min), and its 53 tasks passed. Every own script
+passes on both revisions:
 
-Commits after the release: 866b331 leaves the partitions' clock pins
-out of the threshold stage's clock-pin slew swaps, f412b81 makes the
-floorplan stamps independent of the checkout's path, and 32e202d gives
-the top's input-port paths 20 ps of hold margin in the repair after
-routing. Clean `make signoff` runs of afe1016 (runs S12, U16, T9, X8,
-`runs/physical_round11.rst`) and of c041c6e (runs S13, U17, T10, X9,
-18:02 to 20:20 on 22 December 2026, `runs/physical_round12.rst`) have
-all three:
+- Sign-off: SIGNOFF PASS for the slice (S15), the update engine (U19),
+  the top (T12, setup +30.4 ps, hold +7.5 ps at FF) and the ECO top
+  (X12, 30 checks, setup +10.7 ps with the error bus at 471 ps, hold
+  +12.3 ps). The ECO slice and update engine read SIGNOFF OPEN with 28
+  checks passing and only `frozen` open, which sign-off 1.6d refuses on
+  a layout that equals its start (rows starting "tool:" in
+  `signoff/pending`, tried again in this round). These two are the
+  only items not signed off, so the design is not signed off in full.
+- Base: flat timing in both modes at SS and FF (functional hold at FF
+  +3.6 ps), flat skew 56.7 / 47.1 ps, and no partition edge register
+  over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF).
+- ECO revision: 308 of 23,127 top instances changed (1.33%), 0 of
+  1,071 clock nets differ from the base, and the partitions are
+  unchanged. Flat timing passes in both modes at SS and FF (functional
+  hold at FF +3.7 ps), flat skew 57.1 / 46.8 ps, and no partition edge
+  register lies over 30 ps (worst 25.8 ps at SS, 22.5 ps at FF).
 
-- Base: SIGNOFF PASS for the slice (S13, figures as S11), the update
-  engine (U17, as U15) and the top (T10: setup +30.4 ps, hold +7.5 ps
-  at FF, 29 checks), and every own script of the base passes: flat
-  timing in both modes at SS and FF (functional hold at FF +3.6 ps),
-  flat skew 56.7 / 47.1 ps, and no partition edge register over 30 ps
-  (worst 25.1 ps at SS, 24.3 ps at FF). The table above still gives
-  release 1.0, and `runs/signoff.csv` the base figures of these runs,
-  which are equal (ECO top: X7).
-- ECO revision: three ways of keeping the moved error bus off the
-  clock trunk were tried, and none gives both an untouched clock tree
-  and a clean layout. Keep-outs beside the clock wires alone let the
-  router rewire 234 of 1,071 clock nets (X8). With the tree's inner
-  nets held as well, the edge registers came within 30 ps (25.8 ps at
-  SS) and 7 leaf clock nets were rewired (X9). With every clock net
-  held (commit 92fe223, scratch run X9g), no clock net changes and the
-  edge registers pass (26.0 ps), but the router leaves four
-  corner-spacing faults against the held wires, so the ECO top fails
-  sign-off's routing and DRC checks. Commit acc8bf3 turns the
-  hold off by default, which routes the ECO as in X7s. On the base of
-  T10 (scratch run X9j) no clock net changes (359 of 23,127 instances
-  changed, 1.55%), the ECO top reads SIGNOFF PASS with 30 checks (setup
-  +15.2 ps, hold +12.1 ps), and 18 edge registers lie over 30 ps at SS
-  (worst 32.9 ps, none at FF). The clean `make signoff` of 92fe223
-  (runs S14, U18, T11, X10) signed off the base again and reproduced
-  X9g's four faults in the ECO top. Commit acc8bf3 itself has not been
-  through a clean `make signoff`.
+The edge registers of the ECO revision took four attempts: keep-outs
+beside the clock wires alone (X8, 234 of 1,071 clock nets rewired), with the tree's inner nets held (X9, 7 leaf clock
+nets rewired), every clock net held (X9g and X10, four corner-spacing
+faults at the west edge fail sign-off's routing and DRC), and, in
+commit f7af72e, only the clock nets of the east channel, where the
+moved error bus runs, held with keep-outs beside them (X11b and X12).
+The default route without any hold (X9j) left 18 edge registers over
+30 ps at SS.
 
 Closed:
 
@@ -118,12 +103,18 @@ Closed:
   of 14 tests in 12 runs, written from the specification. It passes on
   RTL, with 90% line and branch coverage and the mutant bars met at every
   level.
-- Every level of the base signed off whole from one clean build, four
+- Every level of the base signed off whole from one clean build, six
   times: SIGNOFF PASS for the slice, the update engine and the top in
   the clean runs of 91ec58c (S10, U13, T7), 84c050d (S11, U15, T8,
-  release 1.0), afe1016 (S12, U16, T9) and c041c6e (S13, U17, T10),
-  with every own script of the base passing in the last two; the ECO
-  top in X7 of release 1.0.
+  release 1.0), afe1016 (S12, U16, T9), c041c6e (S13, U17, T10),
+  92fe223 (S14, U18, T11) and f7af72e (S15, U19, T12), with every own
+  script of the base passing in the last four; the ECO top in X7 of
+  release 1.0 and in X12, with every own script of the ECO revision
+  passing in X12.
+- ECO revision's clock tree: the ECO route holds the clock nets of the
+  east channel with keep-outs beside them, so that no clock net changes
+  and the moved error bus keeps off the trunk (edge registers 25.8 ps
+  at SS in X12, against 32.9 ps routed freely).
 - Every level routed by make with no router violation and a GDS:
   synthesis, scan-flop replacement, floorplan, power grid, placement
   with scan stitching, clock trees, routing, at the top a clock balance
@@ -142,8 +133,10 @@ Closed:
   routed stage (`6_clock`) pads leaves and partition branches on the
   extracted wires. The top's leaf spread at SS fell from 59.2 to
   17.7 ps in T7.
-- Repeatability: the clean run of 84c050d gave the databases of the
-  clean run of 91ec58c and of X6 byte for byte (GDS dates aside); S10
+- Repeatability: the clean run of f7af72e gave the routed databases of
+  T10 and of the scratch ECO run X11b byte for byte, and the clean run
+  of 84c050d those of the clean run of 91ec58c and of X6 (GDS dates
+  aside); S10
   and U13 rebuilt from an empty folder gave the sign-off figures of S9
   and U12, and T7 the flow figures of the scratch run T7s;
   two builds of the top from one commit (T5, T5r) gave byte-identical
@@ -160,43 +153,28 @@ Closed:
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, the ECO count with its clock-net
   comparison, and the hand-off manifest.
-  In release 1.0 every one passed on both revisions but the
-  edge-register rule of the skew script at SS (see Open).
+  In X12 every one passed on both revisions.
+- CI: the CI run of commit 1230834 took 16 min 48 s, against an aim
+  of 20 minutes.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF by corner, SDC by mode and routed
   database for both revisions, with a manifest of commands and checksums
-  (in release 1.0: 45 and 48 files, every one present and matching its
-  checksum, 5 min 23 s).
+  (in the run of f7af72e: 45 and 48 files, every one present and
+  matching its checksum, 132 s).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
-- Clock skew across the hierarchy (`clock_skew` in `signoff/pending`),
-  ECO revision only, after three attempts. The base has no partition
-  edge register over 30 ps (T10). In the default ECO route the moved
-  error bus couples onto the east trunk of `clk` (4 fF from
-  `err_sign_42_south_3_net` on `clk_trunk_es_r3_net`) and the east taps
-  come 9 to 11.7 ps later at SS: 18 edge registers over 30 ps in X9j
-  (worst 32.9 ps), as in X7s (33.1 ps). Holding the clock nets with
-  keep-outs beside them (`ECO_CLOCK_HOLD=1`) removes the coupling but
-  leaves four corner-spacing faults (X9g, X10).
 - ECO revision: the partitions are unchanged, their layouts equal the
   base's byte for byte, and sign-off 1.6d refuses their `frozen` check
-  ("frozen.start is the final layout itself", again in release 1.0).
+  ("frozen.start is the final layout itself", again in this round).
   The ECO slice and update engine read SIGNOFF OPEN with 28 checks
   passing; the rows `sfe_slice_eco:frozen` and `sfe_update_eco:frozen`
   stand in `signoff/pending` with reasons that start "tool:", and the
   stand-in is the ECO count with its clock-net comparison and a byte
-  comparison of the GDS with the base's. The ECO top (X7) reads SIGNOFF
-  PASS with 30 checks and its flat timing passes in both modes at both
-  corners.
+  comparison of the GDS with the base's, both of which pass in the
+  clean run of f7af72e.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
-- CI takes 20 to 30 minutes against an aim of 20 (`.ci/run` with an
-  empty HOME at commit afe1016: 14 passed, 0 failed, 26 min 53 s; the
-  CI run of commit 1234f0d: 20 min 34 s). The slice's global
-  placement alone takes about 16 minutes and does not speed up with
-  more threads, and the placed slice is what the utilization and
-  floorplan checks read, so no check could be moved out of that path.
 - Eight survivors of the mutation draws (two at the top, four in the
   update engine, two in the slice) change nothing at the ports within
   the specified timing, by reading of the RTL against the
