@@ -79,7 +79,7 @@ reason = "ring node handshake levels, each into a two-flop synchronizer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.hold_*"]
-reason = "holding registers, loaded by the clk side only when the synchronized request rises, and stable until the request falls"
+reason = "holding registers: the clk side takes them within four clk cycles of the request's rise, and the next frame to the node can reload them one ring_clk beat after it, so the crossing holds while four clk periods are shorter than one ring_clk period (interface specification section 5.2)"
 
 [[crossing]]
 scheme = "qualified"
