@@ -131,9 +131,17 @@ The clocks are listed in the table below.
 ================  ==============  ============================================
 Port              Value           Relationship
 ================  ==============  ============================================
-``clk``           941 ps          main clock of the sample path
+``clk``           941 ps          main clock of the sample path; for ring
+                                  accesses at least four times as fast as
+                                  ``ring_clk``
 ``ring_clk``      8 ns            asynchronous to ``clk``, no phase relation
 ================  ==============  ============================================
+
+A ring node's ``clk`` side takes its holding registers within four ``clk``
+cycles of the request's rise, and the next frame to the node can reload them
+one ``ring_clk`` beat after it. Below that ``clk`` frequency, for example
+from a bypass or reference clock, an access can be performed with the next
+frame's fields (interface specification section 5.2).
 
 In the shift mode both clocks run at 100 MHz with one waveform, with
 ``scan_en`` and ``test_mode`` at 1. Every crossing between the two clocks is

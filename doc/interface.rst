@@ -152,7 +152,7 @@ and y(2i+1) in its newer sample.
 A change of the segment table or of a coefficient takes effect for the words
 that reach the tap pool after the change. For ``TAPS``/2 + 2 accepted words
 after a table change the outputs of the subbands whose segments moved are not
-defined.
+defined. A change of a gain takes effect from one output word on.
 
 3.4 Stopped slice
 -----------------
@@ -161,6 +161,8 @@ While the clock of slice k is stopped (section 6), ``out_data`` bits of
 subbands 4k to 4k+3 read 0, and ``out_valid`` keeps following ``in_valid``.
 They also read 0 after a start until lane k has rewritten the slice's taps
 and gains, which waits for the update engine's clock if that is stopped.
+After a start the slice continues from the words that it accepted before its
+stop. Words accepted while it was stopped are not part of its u(n).
 
 4 Adaptation
 ============
@@ -219,8 +221,9 @@ every other tap, and 4096 for a gain. The defaults follow the slice's strap.
 The level of a coefficient part x is floor((x + 512)/1024), which lies in
 -8 .. +8.
 
-When ``LANE_CTRL.enable`` is 1 the lane sweeps the active profile over and
-over: taps 0 to ``TAPS``-1, then gains 0 to 3. For a tap it
+When ``LANE_CTRL.enable`` is 1 the lane sweeps the profile in effect
+(``LANE_STATUS``) over and over: taps 0 to ``TAPS``-1, then gains 0 to 3.
+For a tap it
 
 1. reads and clears the tap's correlation in the slice (r + j q),
 2. reads the word (x + j z) from the bank,
@@ -232,6 +235,9 @@ over: taps 0 to ``TAPS``-1, then gains 0 to 3. For a tap it
 For a gain it reads the word and sends bits [13:0] to the slice unchanged.
 The read and write of one word form a pair. The bank's address and profile
 are latched with the read. ``LANE_STATUS.sweeps`` counts completed sweeps.
+A sweep takes 7 cycles a tap and 6 a gain (136 cycles at ``TAPS`` = 16, and
+a rewrite sweep one more), and each cycle in which a ring access takes the
+bank adds at most one.
 
 4.4 Shared banks and register access
 ------------------------------------
@@ -241,14 +247,17 @@ cycle it asks for it, and the lane waits. The outcomes where requests meet
 on one word are these:
 
 - A ring write to the word whose pair the lane holds (between its read and
-  its write-back) wins. The lane drops its write-back and its level send, and
-  the correlation that it read is lost.
-- A ring write to a word of the active profile also sends that word to the
-  slice (levels for a tap, bits [13:0] for a gain), unless lane k is parked
-  by a stop request (section 6). A tap index of ``TAPS`` or more is stored and
-  not sent.
+  its write-back), or that a rewrite sweep has read and not yet sent, wins.
+  The lane drops its write-back and its send, and the correlation that it
+  read is lost.
+- A ring write to a word of the profile in effect (``LANE_STATUS``) also
+  sends that word to the slice (levels for a tap, bits [13:0] for a gain),
+  unless lane k is parked by a stop request (section 6). A tap index of
+  ``TAPS`` or more is stored and not sent. The slice's register takes the
+  word at the second ``clk`` edge after the one at which the bank writes it.
 - A ring read returns the word as last written, or its default.
-- A change of ``LANE_CTRL.profile`` takes effect between words. The lane then
+- A change of ``LANE_CTRL.profile`` takes effect between words, and for a
+  lane parked by a stop request at its start. The lane then
   makes a rewrite sweep of the new profile: for every tap it reads and clears
   the correlation and discards it, reads the word and sends its levels
   without a write-back, and then it sends the four gains. Normal sweeps
@@ -260,8 +269,10 @@ on one word are these:
 
 Writing ``CONTROL.freeze`` = 1 stops the history writes after the current
 cycle, and ``STATUS.frozen`` shows it. The 128 words then hold 128
-consecutive cycles of input. Capture word 0 is the oldest and word 127 the
-last written. Capture reads are served only while the buffer is frozen and
+consecutive cycles of input once 128 words have been written since ``rst_n``,
+the last capture release or the slice's start. Older words are left from
+before, and are undefined after ``rst_n``. Capture word 0 is the oldest and
+word 127 the last written. Capture reads are served only while the buffer is frozen and
 ``CONTROL.adapt`` is 0, and are refused otherwise. Writing ``freeze`` = 0
 resumes the writes and starts a hold-off.
 
@@ -304,7 +315,8 @@ Code    Name            Meaning
 4       bad value       write not performed: value out of range
 ======  ==============  ======================================================
 
-Read data is 0 unless the status is done.
+A frame with status unserved leaves the ring as it was sent. In every other
+read frame the data is 0 unless the status is done.
 
 5.2 Latency and order
 ---------------------
@@ -327,23 +339,31 @@ The handshake of one access takes at most 7 beats from the frame's last
 beat, with a register access of at most 8 ``clk`` cycles and two-stage
 synchronizers in both directions. The table below gives the outcome of a
 frame by the distance between its first beat and that of the previous frame
-that the same node took, that is answered with any status but refused or
-unserved.
+that the same node took. A node takes every frame that it answers done, bad
+address or bad value, and every capture read that it refuses because the
+buffer is not frozen or ``CONTROL.adapt`` is 1.
 
 =================  ==================================================
 Distance (beats)   Outcome of the later frame
 =================  ==================================================
-4                  refused
-8                  served or refused, depending on the clock phases
+4 or 5             refused
+6 to 11            served or refused, depending on the clock phases
 12 or more         served, as if it were alone
 =================  ==================================================
+
+Ring accesses need ``clk`` at least four times as fast as ``ring_clk``,
+because the next frame can reload the node's holding registers one beat after
+the request: the ``clk`` side takes them within three ``clk`` cycles of the
+request's rise, four with a metastable first synchronizer stage.
 
 5.3 Reset and stop of the ring path
 -----------------------------------
 
-While ``ring_rst_n`` is asserted, ``ring_out_valid`` is 0 and no beat is
-accepted. Frames in flight when it is asserted are lost, and an access that
-such a frame had started may or may not have been performed.
+Beats of frames in flight may still leave until the ring registers reset
+(section 7), so a frame can leave cut short. From then until the release,
+``ring_out_valid`` is 0 and no beat is accepted. Frames in flight when it is
+asserted are lost, and an access that such a frame had started may or may not
+have been performed.
 
 The top's ring input counts the beat position of the frames on
 ``ring_in_valid`` during a reset as well. If the beat at edge R0+4 (section
@@ -372,12 +392,19 @@ when every party reports idle, and ``GATE_STATUS.closed`` then shows it.
 
 To start a partition, the top opens the gate, waits two cycles and withdraws
 the idle request. A started slice begins a hold-off. A started lane, and
-every lane when the update engine starts, makes a rewrite sweep (section
-4.4) before adapting again.
+every lane whose slice runs when the update engine starts, makes a rewrite
+sweep (section 4.4) before adapting again.
+
+When the partition's sequence is not busy, the gate closes at least 10 and at
+most 24 ``clk`` cycles plus 7 ``ring_clk`` beats after the ``clk`` edge at
+which ``STOP`` takes the write (79 ns at the rated clocks): 10 cycles when the
+partition is idle, longer while a ring access or a lane's pair is open. The
+gate opens one cycle after the write that clears the bit, and the idle
+request is withdrawn two cycles later.
 
 From the closing of a slice's gate until lane k has ended the rewrite sweep
 that follows the slice's start, its ``out_data`` lanes read 0 and
-``GATE_STATUS.held`` shows it. A write to the active profile made while the
+``GATE_STATUS.held`` shows it. A write to the profile in effect made while the
 slice was stopped, which is not sent (section 4.4), thus reaches the slice
 before its output is used. If the update engine is stopped when the slice
 starts, the sweep and the hold wait until the update engine starts. The
@@ -396,7 +423,8 @@ asynchronously, and then passes two register stages of equal depth into every
 partition and into the top's own registers. The registers themselves reset
 synchronously, so the clock of the domain must run while its reset is
 asserted, and every register is reset from the fourth edge after the
-assertion on.
+assertion on. Results of words accepted before an ``rst_n`` assertion may
+still come out, correct, until the registers reset. The others are lost.
 
 ==============  ==============================================================
 Reset           First transfer after the release
@@ -470,13 +498,14 @@ Address        Name         Acc   Reset       Fields
                                               0 for k of TAPS or more (k < 28)
 0x060+s        GAIN[s]      RO    4096        [13:0] g(s), s = 0 to 3
 0x080+k        CORR[k]      RO    0           [31:16] real, [15:0] imaginary part
-                                              of the accumulator, read without clear
+                                              of the accumulator, read without clear;
+                                              0 for k of TAPS or more (k < 28)
 0x200+4i+q     CAPTURE      RO    --          bits [32q+31:32q] of capture word i,
                                               i = 0 to 127, q = 0 to 3 (section 4.5)
 =============  ===========  ====  ==========  ===========================================
 
-``STATUS.accumulating`` is 1 while every condition of section 4.2 holds but
-the first.
+``STATUS.accumulating`` is 1 while the buffer is not frozen, the hold-off
+has ended and 16 or more error words have been accepted since it ended.
 
 8.3 Update engine (node 3)
 --------------------------

@@ -245,10 +245,11 @@ needed. There are 8 chains in each slice, 6 in the update engine and 4 in the
 top (42 in all).
 
 The two clocks meet only in the ring nodes, through synchronizers behind a
-wrapper. The holding registers of a node are stable from before its request
-is synchronized until the acknowledge returns. The paths from them are
-therefore constrained to one ``clk`` period with a maximum delay instead of
-being cut.
+wrapper. The ``clk`` side takes a node's holding registers within four
+``clk`` cycles of the request's rise, and the next frame to the node can
+reload them one ``ring_clk`` beat after it, so ring accesses need ``clk`` at
+least four times as fast as ``ring_clk``. The paths from them are constrained
+to one ``clk`` period with a maximum delay instead of being cut.
 
 5.2 Resets
 ----------
