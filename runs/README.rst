@@ -35,7 +35,8 @@ T10 and X9 that of commit c041c6e, runs S14, U18, T11 and X10 that of
 commit 92fe223, and X9a to X9j scratch runs of the ECO top on copies of
 T10. X11a and X11b are scratch runs of the ECO top on copies of T10,
 and runs S15, U19, T12 and X12 the clean ``make signoff`` of commit
-f7af72e. The record of each run is named in the last column.
+f7af72e. Runs S16, U20, T13 and X13 are the clean ``make signoff`` of
+commit 3278c42. The record of each run is named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -1001,3 +1002,43 @@ f7af72e. The record of each run is named in the last column.
      - pass
      - 0 of 1,071 clock nets differ; 308 of 23,127 instances changed; edge registers 25.8 ps at SS, 22.5 ps at FF, none over 30 ps; flat timing passes; SIGNOFF PASS, 30 checks
      - physical_round13.rst
+   * - S16
+     - sfe_slice
+     - whole sign-off (make signoff of 3278c42)
+     - +9.2
+     - 0
+     - +5.3
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks; crossing check passes with the restated holding-register reason (also in the ECO slice, SIGNOFF OPEN on frozen only)
+     - physical_round14.rst
+   * - U20
+     - sfe_update
+     - whole sign-off (make signoff of 3278c42)
+     - +24.8
+     - 0
+     - +12.1
+     - none
+     - pass
+     - SIGNOFF PASS, 28 checks; crossing check passes with the restated holding-register reason (also in the ECO update engine, SIGNOFF OPEN on frozen only)
+     - physical_round14.rst
+   * - T13
+     - sfe_top
+     - whole sign-off (make signoff of 3278c42)
+     - +30.4
+     - 0
+     - +7.5
+     - none
+     - pass
+     - SIGNOFF PASS, 29 checks; crossing check passes with the restated holding-register reason; flat timing and skew of the base pass
+     - physical_round14.rst
+   * - X13
+     - sfe_top ECO
+     - whole sign-off (make signoff of 3278c42)
+     - +10.7
+     - 0
+     - +12.3
+     - --
+     - pass
+     - crossing check passes with the restated holding-register reason; 0 of 1,071 clock nets differ; 308 of 23,127 instances changed; edge registers 25.8 ps at SS, 22.5 ps at FF; flat timing passes; SIGNOFF PASS, 30 checks
+     - physical_round14.rst

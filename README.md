@@ -21,35 +21,37 @@ the `sfe_top`, with 12 memories.
 ## Targets and results
 
 The table compares the specification's targets with the figures of one
-`make signoff` from a clean clone of commit f7af72e, on an empty build
+`make signoff` from a clean clone of commit 3278c42, on an empty build
 folder, which rebuilt and signed off both revisions at every level
-(runs S15, U19, T12 and X12, recorded in `runs/physical_round13.rst`).
-The RTL is that of commit f72bb03. Every routed database of that run
-equals the one of the clean run of c041c6e (S13, U17, T10) and of the
-scratch ECO run X11b byte for byte. Later commits change only records
-and documents.
+(runs S16, U20, T13 and X13, recorded in `runs/physical_round14.rst`).
+The RTL is that of commit f72bb03. Every sign-off figure of that run
+equals the one of the clean run of f7af72e (S15, U19, T12, X12), whose
+routed databases equal those of the clean run of c041c6e (S13, U17,
+T10) and of the scratch ECO run X11b byte for byte; 3278c42 changed only
+the reasons of the crossing entries of the ring nodes' holding
+registers. Later commits change only records and documents.
 
 | Target | Limit | sfe_slice | sfe_update | sfe_top | Runs |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +30.4 ps | sign-off S15, U19, T12 |
-| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S15, U19, T12 |
-| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T12 |
-| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T12 |
-| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S15, U19, T12 |
-| Standard cells, routed | | 81,345 | 9,039 | 23,122 | utilization.tcl on S15, U19, T12 |
-| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S15, U19, T12 |
-| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S15, U19, T12 |
-| SLVT share, routed | at most 35% | 17.5% | 4.8% | 9.8% | check_vt_share.tcl on S15, U19, T12 |
+| Setup at SS, 5% OCV, routed and extracted | WNS >= 0 | +9.2 ps | +24.8 ps | +30.4 ps | sign-off S16, U20, T13 |
+| Hold at SS, TT and FF, routed and extracted | >= 0 | +5.3 ps at FF | +12.1 ps at FF | +7.5 ps at FF | sign-off S16, U20, T13 |
+| Throughput | 32 samples a cycle | | | 32 | bench in sign-off T13 |
+| Latency, port to port | at most 13 cycles | | | 10 | bench in sign-off T13 |
+| Synthesized cells | estimate 24,000 / 18,000 / 11,000; at most 1.5 x 48,000 / 36,000 / 22,000 | 71,332 (TAPS 16) | 7,955 | 4,746 | sign-off S16, U20, T13 |
+| Standard cells, routed | | 81,345 | 9,039 | 23,122 | utilization.tcl on S16, U20, T13 |
+| Utilization, placed before the tree (routed beside it) | 46% slice, 48% update engine | 46.6% (48.1% routed) | 48.9% (52.2% routed) | 83.9% (84.5% routed), partitions as macros | utilization.tcl on S16, U20, T13 |
+| Outline | 23,150 / 3,670 / 118,300 um2 | 22,844 um2 (139.2 x 164.2 um) | 3,607 um2 (139.2 x 25.9 um) | 116,871 um2 (159.1 x 734.4 um, 4.6:1) | sign-off S16, U20, T13 |
+| SLVT share, routed | at most 35% | 17.5% | 4.8% | 9.8% | check_vt_share.tcl on S16, U20, T13 |
 | Channels between partitions | at most 12 um | | | 8.64 um (7.56 to 9.72) | C3, 52b66f9 |
-| Top port registers around their mean | 30 ps | | | 8.5 ps at SS, 10.2 ps at FF, flat (1,219 registers); ECO revision 8.2 and 9.8 ps | clock_skew.tcl on S15, U19, T12, X12 |
-| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +179.2 ps, hold +23.9 / +3.6 ps at SS / FF; shift: setup +270.8 / +519.0 ps, hold +23.9 / +3.6 ps at SS / FF; ECO revision: setup +9.2 / +164.9 ps, hold +25.1 / +3.7 ps (func), shift setup +270.0 / +518.8 ps, hold +25.1 / +3.7 ps | flat_timing.tcl on S15, U19, T12, X12 |
-| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: none of 1,723 over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF); ECO revision: 57.1 / 46.8 ps, edge registers none over 30 ps (worst 25.8 ps at SS, 22.5 ps at FF) | clock_skew.tcl on S15, U19, T12, X12 |
+| Top port registers around their mean | 30 ps | | | 8.5 ps at SS, 10.2 ps at FF, flat (1,219 registers); ECO revision 8.2 and 9.8 ps | clock_skew.tcl on S16, U20, T13, X13 |
+| Flat timing across the hierarchy | >= 0 at SS and FF | | | func: setup +9.2 / +179.2 ps, hold +23.9 / +3.6 ps at SS / FF; shift: setup +270.8 / +519.0 ps, hold +23.9 / +3.6 ps at SS / FF; ECO revision: setup +9.2 / +164.9 ps, hold +25.1 / +3.7 ps (func), shift setup +270.0 / +518.8 ps, hold +25.1 / +3.7 ps | flat_timing.tcl on S16, U20, T13, X13 |
+| Clock skew, flat | 100 ps; edge registers 30 ps | | | 56.7 ps at SS, 47.1 ps at FF; edge registers: none of 1,723 over 30 ps (worst 25.1 ps at SS, 24.3 ps at FF); ECO revision: 57.1 / 46.8 ps, edge registers none over 30 ps (worst 25.8 ps at SS, 22.5 ps at FF) | clock_skew.tcl on S16, U20, T13, X13 |
 | Clock pin slew at TT | 60 ps | pass | pass | pass, 37.4 ps | sign-off |
 | Slew | 320 ps | 268.1 ps at SS | 233.7 ps at SS | 243.5 ps at SS | sign-off |
-| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S15, U19, T12 |
+| Static IR drop | 1% partition, 2% top, 3% together | 0.52% VDD, 0.56% VSS | 0.80% VDD, 0.78% VSS | 1.53% VDD, 1.45% VSS; with the update engine 2.33% and 2.23% | sign-off S16, U20, T13 |
 | DRC and LVS | clean | pass | pass | pass (237 of 1,184 windows drawn) | sign-off |
-| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S15, U19, T12 |
-| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout, again in X12) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | 308 of 23,127 changed (1.33%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +10.7 ps (error bus at 471 ps), hold +12.3 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +3.7 ps) | X12, `eco/README.rst` |
+| Whole sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | sign-off S16, U20, T13 |
+| ECO revision | 3% of instances, both revisions signed off | 0 of 81,347 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (the tool refuses an unchanged layout, again in X13) | 0 of 9,043 changed, layout equals the base; SIGNOFF OPEN, 28 checks pass, `frozen` open (same) | 308 of 23,127 changed (1.33%), 0 of 1,071 clock nets differ; SIGNOFF PASS, 30 checks; setup +10.7 ps (error bus at 471 ps), hold +12.3 ps at FF, IR 1.19% VDD / 1.45% VSS; flat timing passes (hold at FF +3.7 ps) | X13, `eco/README.rst` |
 
 ## Status
 
@@ -62,17 +64,17 @@ partition edge registers lay over 30 ps at SS in the base and 173 in
 the ECO revision.
 
 The figures above come from one `make signoff` from a clean clone of
-commit f7af72e, on an empty build folder, from 01:41 to 04:05 on 23
-December 2026 (2 h 24 min), and its 53 tasks passed. Every own script
+commit 3278c42, on an empty build folder, from 19:11 to 21:54 on 23
+December 2026 (2 h 42 min), and its 53 tasks passed. Every own script
 passes on both revisions:
 
-- Sign-off: SIGNOFF PASS for the slice (S15), the update engine (U19),
-  the top (T12, setup +30.4 ps, hold +7.5 ps at FF) and the ECO top
-  (X12, 30 checks, setup +10.7 ps with the error bus at 471 ps, hold
+- Sign-off: SIGNOFF PASS for the slice (S16), the update engine (U20),
+  the top (T13, setup +30.4 ps, hold +7.5 ps at FF) and the ECO top
+  (X13, 30 checks, setup +10.7 ps with the error bus at 471 ps, hold
   +12.3 ps). The ECO slice and update engine read SIGNOFF OPEN with 28
   checks passing and only `frozen` open, which sign-off 1.6d refuses on
   a layout that equals its start (rows starting "tool:" in
-  `signoff/pending`, tried again in this round). These two are the
+  `signoff/pending`, tried again in the run of 3278c42). These two are the
   only items not signed off, so the design is not signed off in full.
 - Base: flat timing in both modes at SS and FF (functional hold at FF
   +3.6 ps), flat skew 56.7 / 47.1 ps, and no partition edge register
@@ -96,7 +98,16 @@ Closed:
 
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design
   review table (`doc/design_review.rst`, R1 to R17) and integration notes
-  (`doc/integration.rst`).
+  (`doc/integration.rst`). The specification gives the lane's sweep
+  time, the send of a ring-written word and the bounds of the clock stop
+  as the RTL has them, and the minimum `clk` for ring accesses: four
+  times the frequency of `ring_clk`.
+- Clock-domain crossings: sign-off's crossing check passes in all six
+  configurations (S16, U20, T13, X13), with the ring nodes' holding
+  registers waived on the condition that makes them safe (the `clk`
+  side takes them within four `clk` cycles of the request, before the
+  next frame can reload them). The check reads structure only; the
+  bench runs at the rated clocks and has no case with a slower `clk`.
 - Bit-exact reference model (`model/`) with 94 tests, and impulse cases
   generated from it (`tests/cases/`).
 - Full RTL of every level at `TAPS` = 16, and the self-checking testbench
@@ -107,14 +118,14 @@ Closed:
   times: SIGNOFF PASS for the slice, the update engine and the top in
   the clean runs of 91ec58c (S10, U13, T7), 84c050d (S11, U15, T8,
   release 1.0), afe1016 (S12, U16, T9), c041c6e (S13, U17, T10),
-  92fe223 (S14, U18, T11) and f7af72e (S15, U19, T12), with every own
-  script of the base passing in the last four; the ECO top in X7 of
-  release 1.0 and in X12, with every own script of the ECO revision
-  passing in X12.
+  92fe223 (S14, U18, T11), f7af72e (S15, U19, T12) and 3278c42 (S16,
+  U20, T13), with every own script of the base passing in the last
+  five; the ECO top in X7 of release 1.0, in X12 and in X13, with every
+  own script of the ECO revision passing in X12 and X13.
 - ECO revision's clock tree: the ECO route holds the clock nets of the
   east channel with keep-outs beside them, so that no clock net changes
   and the moved error bus keeps off the trunk (edge registers 25.8 ps
-  at SS in X12, against 32.9 ps routed freely).
+  at SS in X12 and X13, against 32.9 ps routed freely).
 - Every level routed by make with no router violation and a GDS:
   synthesis, scan-flop replacement, floorplan, power grid, placement
   with scan stitching, clock trees, routing, at the top a clock balance
@@ -153,26 +164,27 @@ Closed:
   four-state simulation after reset, scan shift, flat timing and clock
   skew across the hierarchy, the ECO count with its clock-net
   comparison, and the hand-off manifest.
-  In X12 every one passed on both revisions.
-- CI: the CI run of commit 1230834 took 16 min 48 s, against an aim
-  of 20 minutes.
+  In X13 every one passed on both revisions.
+- CI: `.ci/run` with an empty HOME at commit d1d2ede took 17 min 52 s
+  (14 passed, 0 failed) beside a `make signoff`, against an aim of
+  20 minutes.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty at
   SS, TT and FF, netlist, SPEF by corner, SDC by mode and routed
   database for both revisions, with a manifest of commands and checksums
-  (in the run of f7af72e: 45 and 48 files, every one present and
-  matching its checksum, 132 s).
+  (in the run of 3278c42: 45 and 48 files, every one present and
+  matching its checksum, 158 s).
 
 Open (each with its figure in `signoff/pending` or the run records):
 
 - ECO revision: the partitions are unchanged, their layouts equal the
   base's byte for byte, and sign-off 1.6d refuses their `frozen` check
-  ("frozen.start is the final layout itself", again in this round).
+  ("frozen.start is the final layout itself", again in the run of 3278c42).
   The ECO slice and update engine read SIGNOFF OPEN with 28 checks
   passing; the rows `sfe_slice_eco:frozen` and `sfe_update_eco:frozen`
   stand in `signoff/pending` with reasons that start "tool:", and the
   stand-in is the ECO count with its clock-net comparison and a byte
   comparison of the GDS with the base's, both of which pass in the
-  clean run of f7af72e.
+  clean run of 3278c42.
 - The slice is about three times its cell estimate at the smallest
   allowed `TAPS` (`runs/sizing.rst`), so the die is larger than planned.
 - Eight survivors of the mutation draws (two at the top, four in the
